@@ -1,0 +1,342 @@
+Interface of zdec
+=================
+
+``zdec`` decodes seekable-format Zstandard streams. It takes a stream of frames on a 128-bit AXI4-Stream input, decodes every data frame that it can, passes every other frame on unchanged, and gives one output packet for each frame. An APB port gives a status entry for each frame, frame and lane counters, and an interrupt. This page gives everything that can be seen at the ports of ``zdec`` and of its lane ``zdec_lane``, fully enough to write a testbench from it.
+
+Ports of zdec
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock (``pclk``), 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - pclk
+     - APB reset, active low
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - in
+     - 128, 16, 1, 1
+     - clk
+     - input stream
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - input stream
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - 128, 16, 2, 1, 1
+     - clk
+     - output stream
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - output stream
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - pclk
+     - APB requester side
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - APB completer side
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, active high, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode (both 0 in functional mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 28, 28
+     -
+     - scan chains, 4 for each lane and 4 of the top's own
+
+Input stream
+------------
+
+Byte 0 of a beat is ``s_axis_tdata[7:0]`` and comes first in stream order. ``s_axis_tkeep`` has its ones contiguous from bit 0 and is never 0. Every beat but the one with ``s_axis_tlast`` carries 16 bytes. ``s_axis_tlast`` ends a stream. A stream holds any number of frames back to back. A frame that is not complete when the stream ends is truncated.
+
+A frame is recognised by its first four bytes, read little-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Magic number
+     - Frame
+     - Handling
+   * - 0xFD2FB528
+     - data frame
+     - decoded, if it qualifies (below), else passed to software
+   * - 0x184D2A50 to 0x184D2A5F
+     - skippable frame (the seek table)
+     - passed on unchanged
+   * - anything else
+     - unrecognised
+     - the rest of the stream is passed to software as one packet
+
+A data frame is decoded when its reserved bit (bit 3 of the frame header descriptor) is 0, its Dictionary_ID_flag is 0 and its window size is at most 8 KiB. With Single_Segment_flag set, the window size is the frame content size. Any other data frame is passed to software unchanged, header, blocks and checksum included. The block size limit of a decoded frame is its window size, and a larger block is corrupt.
+
+Output stream
+-------------
+
+Every frame gives exactly one packet, in input order, and ``m_axis_tlast`` marks its last beat. ``m_axis_tuser`` is constant over a packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_axis_tuser``
+     - Packet
+     - Content
+   * - 0
+     - decoded data frame
+     - the frame's decoded content
+   * - 1
+     - skippable frame
+     - the whole frame unchanged, from its magic number on
+   * - 2
+     - data frame passed to software, or the rest of a stream after an unrecognised magic number
+     - the bytes unchanged, from the magic number on
+
+Every beat but the last of a packet carries 16 bytes, with ``m_axis_tkeep`` at 0xFFFF. The last beat carries 1 to 16 bytes, and a packet with no bytes at all (an empty decoded frame) is one beat with ``m_axis_tkeep`` at 0. ``m_axis_tvalid`` never falls before its beat is taken, and the beat does not change while it waits. The output may stall for any number of cycles with ``m_axis_tready`` low, and back-pressure then reaches the input.
+
+A decoded frame whose checksum does not match still gives all its bytes. A corrupt frame gives, in order, every byte of the blocks before the first corrupt block, and then the packet ends. What the packet holds after those bytes is undefined, up to at most the size of the corrupt block. A truncated frame gives every byte of the complete blocks received before the stream ended, and a truncated skippable or software frame every byte received. The frame status (below) tells these cases apart.
+
+Status entries
+--------------
+
+Every frame, in input order, writes one 32-bit entry into a status FIFO of 16 entries, read over APB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - code
+     - 0 decoded, checksum matched or absent; 1 checksum mismatch; 2 corrupt; 3 truncated; 4 skippable frame; 5 passed to software; 6 unrecognised magic number
+   * - 27:20
+     - frame
+     - frame number since the core reset, modulo 256
+   * - 19:0
+     - length
+     - bytes in the frame's packet, modulo 2^20
+
+A decoded frame is corrupt when a block header, a literals or sequences section, a table description or a bitstream does not decode, an offset reaches before the start of the frame or beyond the window, or the decoded size differs from the frame content size given in its header. The checksum is the low 32 bits of XXH64 of the decoded content with seed 0, and is compared only on a frame that is not corrupt. A truncated frame gets code 3 whatever its kind. When the FIFO is full, a new entry is dropped and the overflow flag is set. The frame counters (below) still count it.
+
+APB registers
+-------------
+
+Every access takes one wait state (``apb_pready`` is high in the second cycle of the access phase). ``apb_paddr[1:0]`` is ignored. An access to an address that is not listed completes with ``apb_pslverr`` high, reads 0 and writes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A444543
+     - identification
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x00000806
+     - bits 3:0 lanes, bits 15:8 history size in KiB
+   * - 0x008
+     - CTRL
+     - RW
+     - 0
+     - bit 0 IRQ_EN
+   * - 0x00C
+     - STATUS
+     - RO, bit 1 W1C
+     - 0
+     - bit 0 FIFO_NOT_EMPTY, bit 1 FIFO_OVERFLOW, bit 2 SNAPSHOT_BUSY, bits 12:8 FIFO_COUNT
+   * - 0x010
+     - FIFO_DATA
+     - RO
+     - 0
+     - the oldest status entry; the read removes it, and reads 0 with no removal when the FIFO is empty
+   * - 0x014
+     - SNAPSHOT
+     - WO
+     -
+     - any write copies every counter into its register; SNAPSHOT_BUSY is high until the copy is done
+   * - 0x020
+     - FRAMES_DECODED
+     - RO
+     - 0
+     - frames with code 0
+   * - 0x024
+     - FRAMES_CHECKSUM
+     - RO
+     - 0
+     - frames with code 1
+   * - 0x028
+     - FRAMES_CORRUPT
+     - RO
+     - 0
+     - frames with code 2
+   * - 0x02C
+     - FRAMES_TRUNCATED
+     - RO
+     - 0
+     - frames with code 3
+   * - 0x030
+     - FRAMES_PASSED
+     - RO
+     - 0
+     - frames with codes 4, 5 and 6
+   * - 0x034
+     - CHECKER_BYTES
+     - RO
+     - 0
+     - bytes hashed by the checker
+   * - 0x038
+     - CHECKER_CYCLES
+     - RO
+     - 0
+     - ``clk`` cycles from the checker's first byte to its latest byte, both included
+   * - 0x100 + 0x20 n
+     - LANE_UNITS
+     - RO
+     - 0
+     - units finished by lane n (n = 0 to 5)
+   * - 0x104 + 0x20 n
+     - LANE_HUF_LOOKUPS
+     - RO
+     - 0
+     - Huffman table lookups of lane n
+   * - 0x108 + 0x20 n
+     - LANE_HUF_CYCLES
+     - RO
+     - 0
+     - cycles in which lane n decodes four-stream literals
+   * - 0x10C + 0x20 n
+     - LANE_EXEC_CYCLES
+     - RO
+     - 0
+     - cycles in which lane n executes sequences
+
+The counter registers hold the values of the last snapshot. Every counter counts in ``clk``, is 32 bits wide, wraps and is cleared by the core reset. A read of a counter register while the counters run therefore returns the value of the last snapshot, never a value that is being changed. A write to SNAPSHOT while SNAPSHOT_BUSY is high is ignored. ``irq`` is high while IRQ_EN and FIFO_NOT_EMPTY are both 1.
+
+Resets
+------
+
+Each reset is taken into its own clock domain by a synchronizer that both asserts and releases in step with that clock, so every port handshake changes only from a register of its own clock. Both clocks must run while a reset is asserted, for at least four cycles of each.
+
+- ``rst_n`` alone: ``s_axis_tready`` and ``m_axis_tvalid`` fall in the same ``clk`` cycle in which the core logic enters reset, and rise again no earlier than the first cycle after the core logic leaves it. Frames in flight are lost without a status entry and without an output packet end. The status FIFO is emptied on both sides, the overflow flag is cleared and the counters are cleared. The APB port stays available. The frame number restarts at 0.
+- ``apb_presetn`` alone: ``apb_pready`` stays low while the APB logic is in reset, so an access that is open then completes only after the release. CTRL is cleared and the status FIFO is emptied on both sides. Decoding goes on and the output stream is not disturbed. Entries of frames that end while the APB side is in reset are dropped. The counters are not cleared.
+- After either reset ends, the first access of each port is served normally: a beat offered in the first cycle in which ``s_axis_tready`` is high is taken, and an APB access started in the first ``pclk`` cycle after ``apb_presetn`` rises completes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a frame ends while the status FIFO is full
+     - the entry is dropped, FIFO_OVERFLOW is set, the frame counters count the frame
+   * - FIFO_DATA is read in the cycle in which a new entry arrives
+     - the read returns the oldest entry, and the new one is kept
+   * - a counter is read while it counts
+     - the read returns the value of the last snapshot
+   * - SNAPSHOT is written while SNAPSHOT_BUSY is high
+     - the write is ignored
+   * - two writers of one lane address one memory bank in the same cycle
+     - the lane serves them one after the other in a fixed order, and no output is changed by the order
+
+Ports of zdec_lane
+------------------
+
+Every lane port is driven from a register and every lane input is registered in the lane, so the top's wires between lanes have a whole cycle. A transfer takes place on a rising ``clk`` edge with valid and ready both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, synchronized core reset (registered again in the lane)
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+   * - ``blk_valid``, ``blk_ready``
+     - in, out
+     - 1, 1
+     - block port handshake
+   * - ``blk_data``, ``blk_bytes``, ``blk_end``
+     - in
+     - 64, 4, 1
+     - unit bytes, byte count of the beat (0 to 8, from byte 0), last beat of the unit
+   * - ``blk_kind``
+     - in
+     - 3
+     - 0 compressed block, 1 raw block, 2 RLE block, 3 pass-through chunk, 4 abort
+   * - ``blk_first``, ``blk_last``, ``blk_frame``
+     - in
+     - 1, 1, 8
+     - first unit of its frame, last unit of its frame, frame number
+   * - ``blk_size``
+     - in
+     - 14
+     - regenerated size of an RLE block
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``, ``ring_in_kind``
+     - in, out, in, in
+     - 1, 1, 64, 3
+     - ring from the previous lane in ring order
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data``, ``ring_out_kind``
+     - out, in, out, out
+     - 1, 1, 64, 3
+     - ring to the next lane in ring order
+   * - ``out_valid``, ``out_ready``, ``out_data``, ``out_bytes``, ``out_end``, ``out_error``
+     - out, in, out, out, out, out
+     - 1, 1, 64, 4, 1, 1
+     - the unit's bytes to the merge, the last beat of the unit, and an error flag with it
+   * - ``stat_units``, ``stat_huf_lookups``, ``stat_huf_cycles``, ``stat_exec_cycles``
+     - out
+     - 32 each
+     - performance counters
+
+The descriptor fields (``blk_kind`` to ``blk_size``) are constant over the beats of a unit. Every beat of a unit but the last carries 8 bytes. A compressed block carries its block content, a raw block its bytes, an RLE block its one byte (``blk_bytes`` 1) with its size on ``blk_size``, and a pass-through chunk 1 to 8,192 bytes of a skippable or software frame. An abort unit is one beat with no bytes and tells the lane that its frame ended inside a block. A lane returns exactly one unit on its output port for every unit it takes, in the order taken. A pass-through chunk comes back unchanged. An abort unit, a killed unit and a corrupt unit end with ``out_error`` set.
