@@ -130,6 +130,8 @@ Every beat but the last of a packet carries 16 bytes, with ``m_axis_tkeep`` at 0
 
 A decoded frame whose checksum does not match still gives all its bytes. A corrupt frame gives, in order, every byte of the blocks before the first corrupt block, and then the packet ends. What the packet holds after those bytes is undefined, up to at most the size of the corrupt block. A truncated frame gives every byte of the complete blocks received before the stream ended, and a truncated skippable or software frame every byte received. The frame status (below) tells these cases apart.
 
+A stream that ends inside a frame header is handled as far as the header goes. Fewer than four bytes of a magic number give a software packet with code 3. A cut data frame header whose reserved bit or Dictionary_ID_flag is already seen goes to software the same way. Any other cut header gives an empty decoded packet with code 3.
+
 Status entries
 --------------
 
@@ -240,7 +242,7 @@ Every access takes one wait state (``apb_pready`` is high in the second cycle of
      - LANE_HUF_LOOKUPS
      - RO
      - 0
-     - Huffman table lookups of lane n
+     - Huffman table lookups of lane n while it decodes four-stream literals
    * - 0x108 + 0x20 n
      - LANE_HUF_CYCLES
      - RO
