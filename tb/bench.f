@@ -1,0 +1,2 @@
+tb/zdec_tb_stream_check.sv
+tb/zdec_tb.sv
