@@ -1,0 +1,117 @@
+set platform build/platform
+
+proc read_list {path} {
+    set channel [open $path r]
+    set items [split [string trim [read $channel]] "\n"]
+    close $channel
+    return $items
+}
+
+# LIBRARY VIEWS
+read_lef [lindex [read_list $platform/tech_lef.list] 0]
+foreach lef [read_list $platform/cell_lef.list] {
+    read_lef $lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+if {$level eq "zdec"} {
+    read_lef build/zdec_lane/zdec_lane.lef
+}
+
+# CORNERS
+# Setup is closed at SS and hold at SS and FF. The memories have a typical
+# view only, which serves both corners. A script that writes a view of one
+# corner names it in corners before this file, so that no other corner's
+# delays leak into the view.
+if {![info exists corners]} {
+    set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set kit [string toupper $corner]
+    foreach lib [read_list $platform/cells_$kit.list] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $platform/lib/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/fakeram7_256x32.lib
+    if {$level eq "zdec"} {
+        read_liberty -corner $corner build/zdec_lane/zdec_lane_$corner.lib
+    }
+}
+
+# CELLS OUT OF USE
+# The kit's thinnest cells crowd the pins. DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+proc set_parasitics_model {} {
+    global platform level
+    source $platform/setRC.tcl
+    # The kit leaves M8 and M9 without resistance, which stops the power
+    # analysis at the top. These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {odb sdc} {
+    read_db $odb
+    read_sdc $sdc
+    set_parasitics_model
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+proc report_stage {name} {
+    global build
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    estimate_parasitics -placement
+
+    set cells 0
+    set slvt 0
+    set macros 0
+    set taps 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            incr macros
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            incr taps
+        } else {
+            incr cells
+        }
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+    set lines [list \
+        "stage $name" \
+        "setup wns ss [format %.1f [worst_slack -max -corner ss]] ps" \
+        "setup tns ss [format %.1f [total_negative_slack -max -corner ss]] ps" \
+        "hold wns ff [format %.1f [worst_slack -min -corner ff]] ps" \
+        "instances [expr {$cells + $taps + $macros}]" \
+        "cells $cells" \
+        "taps $taps" \
+        "macros $macros" \
+        "slvt share [format %.1f [expr {100.0 * $slvt / ($cells + $taps)}]] %" \
+        "utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] %"]
+    set report $build/reports/$name.txt
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+}

@@ -1,0 +1,60 @@
+set level zdec
+set build build/zdec
+set func_sdc constraints/zdec_func.sdc
+
+# OUTLINE
+set aspect_ratio [expr {3.0 / 4.0}] ;# height over width
+set channel 10.0 ;# between lanes, and between the rows
+set south_strip 40.0 ;# parser and dispatcher west, merge and checker east
+set west_margin 20.0 ;# APB block and synchronizers
+set edge_margin 5.0 ;# north and east, for clock and repeater buffers
+set core_margin 1.08
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_top_layer M9
+set south_pin_layer M5
+set west_pin_layer M4
+
+# LANES
+# By ring index: column, row and orientation. Ring order runs along the south
+# row west to east and back along the north row east to west, mirrored so
+# that each lane's ring ports face the next lane.
+set lane_slots {
+    0 {0 0 R0}
+    1 {1 0 R0}
+    2 {2 0 R0}
+    3 {2 1 MY}
+    4 {1 1 MY}
+    5 {0 1 MY}
+}
+set lane_halo 1.0
+
+# PINS
+# South edge, west to east, input bus on the west half and output bus on the
+# east half.
+set south_input_pins {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid s_axis_tready}
+set south_output_pins {m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast m_axis_tvalid m_axis_tready}
+# West edge, south to north.
+set west_pins {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata*
+    apb_pready apb_pslverr irq clk rst_n scan_en scan_mode scan_in* scan_out*}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set upper_strap_width 1.6
+set m8_pitch 20.0
+set m9_pitch 25.0
+
+# PLACEMENT
+set place_density 0.55
+set own_chains {clk 3 apb_pclk 1}
