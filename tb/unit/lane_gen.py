@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+"""Write the unit and expected-output files of the lane testbench, one folder a case."""
+
+import argparse
+import os
+import random
+
+import zstandard
+
+KIND_COMPRESSED = 0
+KIND_RAW = 1
+KIND_RLE = 2
+KIND_PASS = 3
+KIND_ABORT = 4
+
+
+class Case:
+    def __init__(self):
+        self.units = []
+
+    def add(self, kind, first, last, frame, payload, size=0, expect=b"", error=False):
+        self.units.append((kind, first, last, frame, payload, size, expect, error))
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        unit_words = [len(self.units)]
+        expect_words = []
+        for kind, first, last, frame, payload, size, expect, error in self.units:
+            unit_words.append((kind << 61) | (first << 60) | (last << 59) | ((frame & 0xFF) << 51)
+                              | (size << 37) | len(payload))
+            unit_words += words(payload)
+            expect_words.append((int(error) << 63) | len(expect))
+            expect_words += words(expect)
+        for name, values in (("units.hex", unit_words), ("expect.hex", expect_words)):
+            with open(os.path.join(folder, name), "w") as handle:
+                for value in values:
+                    handle.write(f"{value:016x}\n")
+
+
+def words(data):
+    padded = data + bytes(-len(data) % 8)
+    return [int.from_bytes(padded[i:i + 8], "little") for i in range(0, len(padded), 8)]
+
+
+def log_text(rng, size):
+    """Log-like text with repeated fields, so that matches reach back across blocks."""
+    hosts = [f"node{rng.randrange(40):02d}" for _ in range(8)]
+    verbs = ["GET", "PUT", "POST", "DELETE"]
+    paths = [f"/api/v{rng.randrange(3)}/item/{rng.randrange(1000)}" for _ in range(30)]
+    lines = []
+    total = 0
+    stamp = 1700000000
+    while total < size:
+        stamp += rng.randrange(3)
+        line = (f"{stamp} {rng.choice(hosts)} {rng.choice(verbs)} {rng.choice(paths)} "
+                f"status={rng.choice([200, 200, 200, 404, 500])} bytes={rng.randrange(100000)}\n")
+        lines.append(line)
+        total += len(line)
+    return "".join(lines).encode()[:size]
+
+
+def frame_blocks(frame):
+    """Split one Zstandard frame into (block type, block content, block size) triples."""
+    position = frame_header_length(frame)
+    blocks = []
+    while True:
+        header = int.from_bytes(frame[position:position + 3], "little")
+        position += 3
+        block_type = (header >> 1) & 3
+        block_size = header >> 3
+        if block_type == 1:
+            blocks.append((block_type, frame[position:position + 1], block_size))
+            position += 1
+        else:
+            blocks.append((block_type, frame[position:position + block_size], block_size))
+            position += block_size
+        if header & 1:
+            return blocks
+
+
+def regenerated(frame_header, blocks):
+    """Decoded bytes of each block, found by feeding the frame one block at a time."""
+    decoder = zstandard.ZstdDecompressor().decompressobj()
+    outputs = []
+    previous = decoder.decompress(frame_header)
+    # the last-block flag stays clear, so that the decoder gives each block's bytes without ending the frame
+    for block_type, content, size in blocks:
+        block_header = (size << 3) | (block_type << 1)
+        outputs.append(decoder.decompress(block_header.to_bytes(3, "little") + content))
+    assert previous == b""
+    return outputs
+
+
+def add_zstd_frame(case, frame_number, data, level):
+    parameters = zstandard.ZstdCompressionParameters.from_level(
+        level, window_log=13, write_checksum=0, write_content_size=1)
+    frame = zstandard.ZstdCompressor(compression_params=parameters).compress(data)
+    blocks = frame_blocks(frame)
+    outputs = regenerated(frame[:frame_header_length(frame)], blocks)
+    assert b"".join(outputs) == data
+    kinds = {0: KIND_RAW, 1: KIND_RLE, 2: KIND_COMPRESSED}
+    for index, ((block_type, content, size), output) in enumerate(zip(blocks, outputs)):
+        case.add(kinds[block_type], int(index == 0), int(index == len(blocks) - 1), frame_number,
+                 content, size=size if block_type == 1 else 0, expect=output)
+    return blocks, outputs
+
+
+def add_chained_frame(case, frame_number, pieces, level):
+    """A frame cut into blocks at the given piece boundaries, so that small blocks chain across lanes."""
+    parameters = zstandard.ZstdCompressionParameters.from_level(level, window_log=13, write_checksum=0)
+    compressor = zstandard.ZstdCompressor(compression_params=parameters).compressobj()
+    frame = b""
+    for piece in pieces:
+        frame += compressor.compress(piece)
+        frame += compressor.flush(zstandard.COMPRESSOBJ_FLUSH_BLOCK)
+    frame += compressor.flush(zstandard.COMPRESSOBJ_FLUSH_FINISH)
+    blocks = frame_blocks(frame)
+    outputs = regenerated(frame[:frame_header_length(frame)], blocks)
+    assert b"".join(outputs) == b"".join(pieces)
+    kinds = {0: KIND_RAW, 1: KIND_RLE, 2: KIND_COMPRESSED}
+    for index, ((block_type, content, size), output) in enumerate(zip(blocks, outputs)):
+        case.add(kinds[block_type], int(index == 0), int(index == len(blocks) - 1), frame_number,
+                 content, size=size if block_type == 1 else 0, expect=output)
+
+
+def pattern_text(rng, size):
+    """Short repeating patterns, so that matches overlap their own output at offsets of 1 to 40."""
+    out = bytearray()
+    while len(out) < size:
+        period = rng.choice([1, 2, 3, 5, 7, 8, 9, 15, 16, 17, 24, 31, 40])
+        unit = bytes(rng.randrange(97, 123) for _ in range(period))
+        out += unit * rng.randrange(2, 60)
+        out += bytes(rng.randrange(256) for _ in range(rng.randrange(0, 12)))
+    return bytes(out[:size])
+
+
+def frame_header_length(frame):
+    descriptor = frame[4]
+    single_segment = (descriptor >> 5) & 1
+    return (5 + (0 if single_segment else 1) + [0, 1, 2, 4][descriptor & 3]
+            + [1 if single_segment else 0, 2, 4, 8][descriptor >> 6])
+
+
+def case_basic(rng):
+    case = Case()
+    frame = 0
+    for size in (0, 1, 7, 8, 9, 100, 1000, 8192):
+        data = bytes(rng.randrange(256) for _ in range(size))
+        case.add(KIND_RAW, 1, 1, frame, data, expect=data)
+        frame += 1
+    for size in (1, 13, 8192):
+        byte = rng.randrange(256)
+        case.add(KIND_RLE, 1, 1, frame, bytes([byte]), size=size, expect=bytes([byte]) * size)
+        frame += 1
+    for size in (1, 8, 8191, 8192):
+        data = bytes(rng.randrange(256) for _ in range(size))
+        case.add(KIND_PASS, 1, 1, frame, data, expect=data)
+        frame += 1
+    return case
+
+
+def case_handoff(rng):
+    """Frames of raw and RLE blocks, whose window goes from lane to lane."""
+    case = Case()
+    frame = 0
+    plans = [
+        [("raw", 3000), ("rle", 100), ("raw", 8192), ("raw", 5), ("rle", 4000)],
+        [("raw", 1024)] * 9,
+        [("rle", 7), ("raw", 8191), ("raw", 0), ("rle", 8192), ("raw", 13)],
+    ]
+    for plan in plans:
+        for index, (kind, size) in enumerate(plan):
+            first = int(index == 0)
+            last = int(index == len(plan) - 1)
+            if kind == "raw":
+                data = bytes(rng.randrange(256) for _ in range(size))
+                case.add(KIND_RAW, first, last, frame, data, expect=data)
+            else:
+                byte = rng.randrange(256)
+                case.add(KIND_RLE, first, last, frame, bytes([byte]), size=size, expect=bytes([byte]) * size)
+        frame += 1
+    return case
+
+
+def case_compressed(rng):
+    """Zstandard frames of log text with 8 KiB windows, whose matches reach into earlier blocks."""
+    case = Case()
+    frame = 0
+    for size, level in ((30000, 1), (50000, 3), (20000, 19), (9000, 6)):
+        add_zstd_frame(case, frame, log_text(rng, size), level)
+        frame += 1
+    return case
+
+
+def case_wrap(rng):
+    """More than six units on each lane, mixed kinds, so that every history ring is reused."""
+    case = Case()
+    frame = 0
+    for repeat in range(6):
+        add_zstd_frame(case, frame, log_text(rng, rng.randrange(1000, 20000)), 3)
+        frame += 1
+        data = bytes(rng.randrange(256) for _ in range(rng.randrange(1, 8193)))
+        case.add(KIND_PASS, 1, 1, frame, data, expect=data)
+        frame += 1
+        byte = rng.randrange(256)
+        size = rng.randrange(1, 8193)
+        case.add(KIND_RLE, 1, 1, frame, bytes([byte]), size=size, expect=bytes([byte]) * size)
+        frame += 1
+    return case
+
+
+def case_abort(rng):
+    """Frames cut short by an abort unit, each followed by frames that must still decode."""
+    case = Case()
+    frame = 0
+    data = bytes(rng.randrange(256) for _ in range(2000))
+    case.add(KIND_RAW, 1, 0, frame, data, expect=data)
+    case.add(KIND_RLE, 0, 0, frame, b"\x41", size=300, expect=b"\x41" * 300)
+    case.add(KIND_ABORT, 0, 1, frame, b"", error=True)
+    frame += 1
+    case.add(KIND_ABORT, 1, 1, frame, b"", error=True)
+    frame += 1
+    add_zstd_frame(case, frame, log_text(rng, 12000), 3)
+    frame += 1
+
+    # a frame truncated after its first compressed block
+    text = log_text(rng, 20000)
+    parameters = zstandard.ZstdCompressionParameters.from_level(3, window_log=13, write_checksum=0)
+    compressed = zstandard.ZstdCompressor(compression_params=parameters).compress(text)
+    blocks = frame_blocks(compressed)
+    outputs = regenerated(compressed[:frame_header_length(compressed)], blocks)
+    kinds = {0: KIND_RAW, 1: KIND_RLE, 2: KIND_COMPRESSED}
+    block_type, content, size = blocks[0]
+    case.add(kinds[block_type], 1, 0, frame, content, size=size if block_type == 1 else 0, expect=outputs[0])
+    case.add(KIND_ABORT, 0, 1, frame, b"", error=True)
+    frame += 1
+
+    # a later block presented as the first of its frame reaches before the frame start
+    block_type, content, size = blocks[1]
+    case.add(kinds[block_type], 1, 0, frame, content, size=size if block_type == 1 else 0, error=True)
+    for index in range(2, len(blocks)):
+        block_type, content, size = blocks[index]
+        case.add(kinds[block_type], 0, int(index == len(blocks) - 1), frame, content,
+                 size=size if block_type == 1 else 0, error=True)
+    frame += 1
+    add_zstd_frame(case, frame, log_text(rng, 9000), 1)
+    return case
+
+
+def case_chain(rng):
+    """Frames of small and odd-sized blocks, whose 8 KiB window spans many earlier units."""
+    case = Case()
+    frame = 0
+    text = log_text(rng, 24000)
+    add_chained_frame(case, frame, [text[i:i + 1024] for i in range(0, len(text), 1024)], 3)
+    frame += 1
+    text = pattern_text(rng, 20000)
+    sizes = [777, 1000, 3, 2500, 8192, 1, 640, 4100, 999]
+    pieces = []
+    position = 0
+    for size in sizes:
+        pieces.append(text[position:position + size])
+        position += size
+    add_chained_frame(case, frame, pieces, 19)
+    frame += 1
+    mixed = [log_text(rng, 3000), bytes(rng.randrange(256) for _ in range(2000)), b"\x20" * 3000,
+             pattern_text(rng, 5000), log_text(rng, 7000)]
+    add_chained_frame(case, frame, mixed, 3)
+    frame += 1
+    add_chained_frame(case, frame, [pattern_text(rng, 6000)], 1)
+    return case
+
+
+CASES = {
+    "chain": case_chain,
+    "basic": case_basic,
+    "handoff": case_handoff,
+    "compressed": case_compressed,
+    "wrap": case_wrap,
+    "abort": case_abort,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="folder that receives one folder a case")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    for name, build in CASES.items():
+        case = build(random.Random(f"{arguments.seed}-{name}"))
+        case.write(os.path.join(arguments.out, name))
+        print(f"{name}: {len(case.units)} units")
+
+
+if __name__ == "__main__":
+    main()
