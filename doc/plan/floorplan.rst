@@ -1,5 +1,5 @@
 Floorplan derivation
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The floorplan scripts derive every size below from the netlist and the kit's
 views when they run, and print each step. The figures here are the same
@@ -7,7 +7,7 @@ derivation worked with the plan's estimates, so they move with each
 synthesis.
 
 Memories and their pins
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ M3 and M5 tracks there. The memories of one lane cover 12 x 702.24 +
 351.12 = 8,778 um2.
 
 Escape gaps
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 A gap of width w holds w / 0.036 M3 tracks and w / 0.048 M5 tracks, which is
 48.6 tracks per um. We let the signals of a pin face take at most half of
@@ -67,7 +67,7 @@ placement blockage, so no cell, tap or endcap stands in it. A further ring of
 2 um around each memory stays free of rows for the memory's power grid.
 
 Lane outline
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The placed utilization, with cells, taps and macros over the core, is held
 at 54%. The synthesized cell area A grows by scan flops, taps and repair
@@ -93,7 +93,7 @@ is narrower than it is tall. The floorplan check allows width over height
 from 0.85 to 1.15 as near-square, and utilization within 3 points of 54%.
 
 Lane pins
-~~~~~~~~~
+^^^^^^^^^
 
 The lane has 448 signal pins, all on the south edge on M5, in the order
 block port, ring in, output port, ring out, counters and scan, with
@@ -103,7 +103,7 @@ between the two column gaps, about 105 um at a 150 um width, which is
 moves east by whole tracks.
 
 Top outline and channels
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 With a lane die of W x H (the core and 1.08 um on each side), the top core
 needs at least
@@ -124,7 +124,7 @@ tracks. The north row's ports reach the south strip over the south row on
 M6 and M7, above the lanes' own M1 to M5.
 
 Power grid and IR drop
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 Top level
-=========
+~~~~~~~~~
 
 The top level ``zdec`` turns the input stream into lane units, sends them to the six lanes in ring order, merges what the lanes return into output packets, checks the content checksum of every decoded frame and reports each frame over APB. Everything but the register file runs in ``clk``. The units below are one module each.
 
@@ -41,7 +41,7 @@ The top level ``zdec`` turns the input stream into lane units, sends them to the
      - pclk
 
 Parser
-------
+^^^^^^
 
 Input beats are registered straight from the port and then queued three deep. The parser sees a 16-byte window that starts at any byte of the oldest beat and reaches into the next one. Each cycle it takes 0 to 8 bytes from the window. A take that ends the short last beat of a stream behind a full beat pops both.
 
@@ -66,7 +66,7 @@ The parser ends a frame early in these cases:
 Every frame leaves one record (kind, content size if present, checksum if present, truncated, corrupt) in a four-entry queue for the status stage. The parser waits at a frame start while that queue is full.
 
 Dispatcher
-----------
+^^^^^^^^^^
 
 The dispatcher packs the parser's byte groups into lane beats of 8 bytes and sends each unit to the next lane in ring order, starting with lane 0 after reset. One set of output registers drives the block ports of all six lanes, and only the valid bit is per lane.
 
@@ -91,7 +91,7 @@ The descriptor fields of the block port are used as follows.
      - 1
 
 Merge
------
+^^^^^
 
 The merge reads the lanes' output ports in ring order, one whole unit from each, and needs no tags. ``out_ready`` is registered, so a four-beat queue takes the beats, and the merge switches to the next lane in the cycle after an end beat.
 
@@ -102,7 +102,7 @@ The output port registers load only from the head of a four-beat ring, so ``m_ax
 Each packet ends with a result (packet kind, error, length modulo 2^20) for the status stage.
 
 Checker and finalizer
----------------------
+^^^^^^^^^^^^^^^^^^^^^
 
 The checker collects 8-byte words into 32-byte stripes. A complete stripe moves to an issue register, which feeds one word a cycle into the loop. The input multiply by PRIME64_2 is a three-cycle pipeline ahead of the loop. The loop itself takes four cycles, and the four accumulators take it in turn:
 
@@ -129,7 +129,7 @@ At a frame end the checker writes a job with the frame length, the tail of up to
 The finalizer takes one job at a time. It merges the accumulators, adds the length, hashes the tail words, the 4-byte part and the single bytes, and mixes the digest. It multiplies by a constant with one add a cycle, two digit positions a step, because canonical signed digits are never adjacent. A multiply therefore takes 34 cycles and a frame at most about 1,080 cycles. A frame of 8 KiB takes 1,024 cycles in the checker, so frames below about 8 KiB can outrun the finalizer. The checker then stalls the merge while the job queue is full, and no frame is lost.
 
 Status stage
-------------
+^^^^^^^^^^^^
 
 The status stage takes the parser record, the merge result and, for a decoded frame, the digest, all in frame order. The code is chosen by the first rule that applies:
 
@@ -152,7 +152,7 @@ The status stage takes the parser record, the merge result and, for a decoded fr
 The frame number counts frames since the core reset, and the length is the packet's byte count.
 
 Register file
--------------
+^^^^^^^^^^^^^
 
 The registers, their addresses and their access timing are given in the interface description. The status FIFO stores its entries in ``clk`` registers and exchanges 5-bit Gray pointers through ``zdec_sync``. An entry is read only after its write pointer has crossed, so it is stable when ``pclk`` samples it.
 
@@ -161,7 +161,7 @@ The overflow flag is kept in ``clk``, where every dropped entry is seen, and it 
 A write to SNAPSHOT raises a request level. The counters block copies every counter on the first ``clk`` edge at which it sees the request and raises its acknowledge. SNAPSHOT_BUSY stays high until the acknowledge has fallen again in ``pclk``. The copies are read from ``pclk`` directly, because they change only while SNAPSHOT_BUSY is high. A counter read in that window can return the old or the new value.
 
 Resets
-------
+^^^^^^
 
 ``rst_n`` passes three flops in ``clk`` and ``apb_presetn`` three flops in ``pclk``, so assertion and release both change only at an edge of their own clock. The second flop of each chain gates the ports. ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are registers that load 0 whenever it is low. A port therefore closes in the cycle in which its logic enters reset and opens no earlier than the first cycle after it leaves.
 
@@ -173,7 +173,7 @@ The status FIFO and the snapshot handshake have a reset for each side:
 ``scan_mode`` bypasses all synchronizers. The checker and the finalizer have their own clock gates, enabled while they hold work, while a word or job is offered, and while the core reset is asserted.
 
 What was checked
-----------------
+^^^^^^^^^^^^^^^^
 
 The unit benches in ``tb/unit`` run in Verilator with ``--binary --timing``. They read the packages of ``rtl`` first, then the other RTL files, the memory models of ``tb/models`` and the kit's clock-gate cell. Their vectors are written by the generators beside them into a scratch folder, for example ``python3 tb/unit/top_path_gen.py DIR/path``, and are named with ``+vectors=DIR/path``. Every bench ends with a line of passed and failed checks.
 
@@ -194,7 +194,7 @@ The unit benches in ``tb/unit`` run in Verilator with ``--binary --timing``. The
      - 8,357 passed with the lanes, and 8,473 to 16,187 with a core reset after 1, 300, 5,000, 8,000 and 8,300 of the 8,638 beats. A parser that leaves ``s_axis_tready`` open for one cycle into the reset fails.
 
 Not built
----------
+^^^^^^^^^
 
 - The top's own scan chains (``scan_out[27:24]`` is tied to 0 until layout stitches them).
 - ``blk_last`` of pass-through chunks (see the table above).
