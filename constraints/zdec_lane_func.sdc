@@ -13,22 +13,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # LANE PORTS
-# Every lane port is a register on both sides, and the top's wire between
-# them is the rest of the cycle:
+# Every lane output is a register and every lane input goes straight to a
+# register, so a hop from one lane to the next splits the cycle three ways:
 #   1176 ps period
-#   - 294 ps inside the sending lane (clock to Q, output buffer, wire to the pin)
-#   - 294 ps inside the receiving lane (input buffer, wire, setup)
-#   - 30 ps uncertainty, counted once at the top
-#   = 558 ps for the top's wire and repeaters, which covers a hop of about
-#     220 um on M6 and M7 from the north row to the south strip.
-# Each lane pin is therefore 1176 - 294 = 882 ps from the register outside.
+#   -  30 ps uncertainty, counted once
+#   - 196 ps in the sending lane (clock to Q, output buffer, wire to the pin)
+#   - 546 ps in the receiving lane (input buffer, wire, first register's setup)
+#   = 404 ps for the top's wire and repeaters
+# An input pin is then 196 + 404 = 600 ps from the register outside, and an
+# output pin 404 + 546 = 950 ps from the register that takes it. The split is
+# uneven because an output leaves its register directly, while an input may
+# pass a mux and a fan-out tree before its first register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lane_inputs [get_ports {rst_n blk_valid blk_data* blk_bytes* blk_end blk_kind* blk_first blk_last blk_frame* blk_size* ring_in_valid ring_in_data* ring_in_kind* ring_out_ready out_ready}]
 set lane_outputs [get_ports {blk_ready ring_in_ready ring_out_valid ring_out_data* ring_out_kind* out_valid out_data* out_bytes* out_end out_error stat_*}]
-set_input_delay {*}$core -max 882 $lane_inputs
+set_input_delay {*}$core -max 600 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
-set_output_delay {*}$core -max 882 $lane_outputs
+set_output_delay {*}$core -max 950 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
 # SCAN PORTS

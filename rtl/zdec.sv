@@ -48,7 +48,16 @@ module zdec
   localparam int RESULT_WIDTH = 1 + 20;
 
   // RESETS
-  logic core_rst_n;
+  localparam int RESET_REGIONS = 7 + LANES;
+
+  logic [RESET_REGIONS-1:0] core_rst_n;  // a copy for each unit of the top, then one for each lane
+  logic parser_rst_n;
+  logic dispatch_rst_n;
+  logic merge_rst_n;
+  logic checker_rst_n;
+  logic final_rst_n;
+  logic status_rst_n;
+  logic counters_rst_n;
   logic core_open_next;
   logic apb_rst_n;
   logic apb_open_next;
@@ -173,7 +182,9 @@ module zdec
   logic                   snapshot_ack;
   logic [31:0]            snapshot [7 + 4*LANES];
 
-  zdec_reset u_reset (
+  zdec_reset #(
+    .CORE_COPIES (RESET_REGIONS)
+  ) u_reset (
     .clk               (clk),
     .pclk              (apb_pclk),
     .rst_n             (rst_n),
@@ -187,10 +198,13 @@ module zdec
     .cross_pclk_rst_n (cross_pclk_rst_n)
   );
 
+  assign {counters_rst_n, status_rst_n, final_rst_n, checker_rst_n, merge_rst_n, dispatch_rst_n, parser_rst_n} =
+    core_rst_n[6:0];
+
   // PARSER
   zdec_parser u_parser (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (parser_rst_n),
     .port_open_next        (core_open_next),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tkeep          (s_axis_tkeep),
@@ -225,7 +239,7 @@ module zdec
     .DEPTH (2)
   ) u_group_fifo (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (parser_rst_n),
     .push      (group_push),
     .push_data (group_in),
     .pop       (group_pop),
@@ -243,7 +257,7 @@ module zdec
     .DEPTH (4)
   ) u_info_fifo (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (parser_rst_n),
     .push      (info_push),
     .push_data (info_in),
     .pop       (info_pop),
@@ -261,7 +275,7 @@ module zdec
     .LANES (LANES)
   ) u_dispatch (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (dispatch_rst_n),
     .group_valid     (group_valid),
     .group_pop       (group_pop),
     .group_data      (group_data),
@@ -298,7 +312,7 @@ module zdec
     .DEPTH (16)
   ) u_unit_fifo (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (dispatch_rst_n),
     .push      (unit_push),
     .push_data (unit_in),
     .pop       (unit_pop),
@@ -310,46 +324,232 @@ module zdec
   assign unit_full = unit_count == 5'd16;
 
   // LANES IN RING ORDER
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    localparam int PREVIOUS = k == 0 ? LANES - 1 : k - 1;
+  // Eight lanes need their own outline, ring order and scan chains, so the
+  // lanes are placed by name for six. The table of their reset copies fails
+  // to elaborate for any other count.
+  localparam int LANE_RESET [LANES] = '{7, 8, 9, 10, 11, 12};
 
-    zdec_lane u_lane (
-      .clk              (clk),
-      .rst_n            (core_rst_n),
-      .scan_en          (scan_en),
-      .scan_mode        (scan_mode),
-      .scan_in          (scan_in[4*k +: 4]),
-      .scan_out         (scan_out[4*k +: 4]),
-      .blk_valid        (blk_valid[k]),
-      .blk_ready        (blk_ready[k]),
-      .blk_data         (blk_data),
-      .blk_bytes        (blk_bytes),
-      .blk_end          (blk_end),
-      .blk_kind         (blk_kind),
-      .blk_first        (blk_first),
-      .blk_last         (blk_last),
-      .blk_frame        (blk_frame),
-      .blk_size         (blk_size),
-      .ring_in_valid    (ring_valid[PREVIOUS]),
-      .ring_in_ready    (ring_ready[PREVIOUS]),
-      .ring_in_data     (ring_data[PREVIOUS]),
-      .ring_in_kind     (ring_kind[PREVIOUS]),
-      .ring_out_valid   (ring_valid[k]),
-      .ring_out_ready   (ring_ready[k]),
-      .ring_out_data    (ring_data[k]),
-      .ring_out_kind    (ring_kind[k]),
-      .out_valid        (out_valid[k]),
-      .out_ready        (out_ready[k]),
-      .out_data         (out_data[k]),
-      .out_bytes        (out_bytes[k]),
-      .out_end          (out_end[k]),
-      .out_error        (out_error[k]),
-      .stat_units       (lane_stat[k][0]),
-      .stat_huf_lookups (lane_stat[k][1]),
-      .stat_huf_cycles  (lane_stat[k][2]),
-      .stat_exec_cycles (lane_stat[k][3])
-    );
-  end
+  zdec_lane u_lane_0 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[0]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (scan_out[3:0]),
+    .blk_valid        (blk_valid[0]),
+    .blk_ready        (blk_ready[0]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[5]),
+    .ring_in_ready    (ring_ready[5]),
+    .ring_in_data     (ring_data[5]),
+    .ring_in_kind     (ring_kind[5]),
+    .ring_out_valid   (ring_valid[0]),
+    .ring_out_ready   (ring_ready[0]),
+    .ring_out_data    (ring_data[0]),
+    .ring_out_kind    (ring_kind[0]),
+    .out_valid        (out_valid[0]),
+    .out_ready        (out_ready[0]),
+    .out_data         (out_data[0]),
+    .out_bytes        (out_bytes[0]),
+    .out_end          (out_end[0]),
+    .out_error        (out_error[0]),
+    .stat_units       (lane_stat[0][0]),
+    .stat_huf_lookups (lane_stat[0][1]),
+    .stat_huf_cycles  (lane_stat[0][2]),
+    .stat_exec_cycles (lane_stat[0][3])
+  );
+
+  zdec_lane u_lane_1 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[1]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (scan_out[7:4]),
+    .blk_valid        (blk_valid[1]),
+    .blk_ready        (blk_ready[1]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[0]),
+    .ring_in_ready    (ring_ready[0]),
+    .ring_in_data     (ring_data[0]),
+    .ring_in_kind     (ring_kind[0]),
+    .ring_out_valid   (ring_valid[1]),
+    .ring_out_ready   (ring_ready[1]),
+    .ring_out_data    (ring_data[1]),
+    .ring_out_kind    (ring_kind[1]),
+    .out_valid        (out_valid[1]),
+    .out_ready        (out_ready[1]),
+    .out_data         (out_data[1]),
+    .out_bytes        (out_bytes[1]),
+    .out_end          (out_end[1]),
+    .out_error        (out_error[1]),
+    .stat_units       (lane_stat[1][0]),
+    .stat_huf_lookups (lane_stat[1][1]),
+    .stat_huf_cycles  (lane_stat[1][2]),
+    .stat_exec_cycles (lane_stat[1][3])
+  );
+
+  zdec_lane u_lane_2 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[2]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (scan_out[11:8]),
+    .blk_valid        (blk_valid[2]),
+    .blk_ready        (blk_ready[2]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[1]),
+    .ring_in_ready    (ring_ready[1]),
+    .ring_in_data     (ring_data[1]),
+    .ring_in_kind     (ring_kind[1]),
+    .ring_out_valid   (ring_valid[2]),
+    .ring_out_ready   (ring_ready[2]),
+    .ring_out_data    (ring_data[2]),
+    .ring_out_kind    (ring_kind[2]),
+    .out_valid        (out_valid[2]),
+    .out_ready        (out_ready[2]),
+    .out_data         (out_data[2]),
+    .out_bytes        (out_bytes[2]),
+    .out_end          (out_end[2]),
+    .out_error        (out_error[2]),
+    .stat_units       (lane_stat[2][0]),
+    .stat_huf_lookups (lane_stat[2][1]),
+    .stat_huf_cycles  (lane_stat[2][2]),
+    .stat_exec_cycles (lane_stat[2][3])
+  );
+
+  zdec_lane u_lane_3 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[3]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (scan_out[15:12]),
+    .blk_valid        (blk_valid[3]),
+    .blk_ready        (blk_ready[3]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[2]),
+    .ring_in_ready    (ring_ready[2]),
+    .ring_in_data     (ring_data[2]),
+    .ring_in_kind     (ring_kind[2]),
+    .ring_out_valid   (ring_valid[3]),
+    .ring_out_ready   (ring_ready[3]),
+    .ring_out_data    (ring_data[3]),
+    .ring_out_kind    (ring_kind[3]),
+    .out_valid        (out_valid[3]),
+    .out_ready        (out_ready[3]),
+    .out_data         (out_data[3]),
+    .out_bytes        (out_bytes[3]),
+    .out_end          (out_end[3]),
+    .out_error        (out_error[3]),
+    .stat_units       (lane_stat[3][0]),
+    .stat_huf_lookups (lane_stat[3][1]),
+    .stat_huf_cycles  (lane_stat[3][2]),
+    .stat_exec_cycles (lane_stat[3][3])
+  );
+
+  zdec_lane u_lane_4 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[4]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[19:16]),
+    .scan_out         (scan_out[19:16]),
+    .blk_valid        (blk_valid[4]),
+    .blk_ready        (blk_ready[4]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[3]),
+    .ring_in_ready    (ring_ready[3]),
+    .ring_in_data     (ring_data[3]),
+    .ring_in_kind     (ring_kind[3]),
+    .ring_out_valid   (ring_valid[4]),
+    .ring_out_ready   (ring_ready[4]),
+    .ring_out_data    (ring_data[4]),
+    .ring_out_kind    (ring_kind[4]),
+    .out_valid        (out_valid[4]),
+    .out_ready        (out_ready[4]),
+    .out_data         (out_data[4]),
+    .out_bytes        (out_bytes[4]),
+    .out_end          (out_end[4]),
+    .out_error        (out_error[4]),
+    .stat_units       (lane_stat[4][0]),
+    .stat_huf_lookups (lane_stat[4][1]),
+    .stat_huf_cycles  (lane_stat[4][2]),
+    .stat_exec_cycles (lane_stat[4][3])
+  );
+
+  zdec_lane u_lane_5 (
+    .clk              (clk),
+    .rst_n            (core_rst_n[LANE_RESET[5]]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[23:20]),
+    .scan_out         (scan_out[23:20]),
+    .blk_valid        (blk_valid[5]),
+    .blk_ready        (blk_ready[5]),
+    .blk_data         (blk_data),
+    .blk_bytes        (blk_bytes),
+    .blk_end          (blk_end),
+    .blk_kind         (blk_kind),
+    .blk_first        (blk_first),
+    .blk_last         (blk_last),
+    .blk_frame        (blk_frame),
+    .blk_size         (blk_size),
+    .ring_in_valid    (ring_valid[4]),
+    .ring_in_ready    (ring_ready[4]),
+    .ring_in_data     (ring_data[4]),
+    .ring_in_kind     (ring_kind[4]),
+    .ring_out_valid   (ring_valid[5]),
+    .ring_out_ready   (ring_ready[5]),
+    .ring_out_data    (ring_data[5]),
+    .ring_out_kind    (ring_kind[5]),
+    .out_valid        (out_valid[5]),
+    .out_ready        (out_ready[5]),
+    .out_data         (out_data[5]),
+    .out_bytes        (out_bytes[5]),
+    .out_end          (out_end[5]),
+    .out_error        (out_error[5]),
+    .stat_units       (lane_stat[5][0]),
+    .stat_huf_lookups (lane_stat[5][1]),
+    .stat_huf_cycles  (lane_stat[5][2]),
+    .stat_exec_cycles (lane_stat[5][3])
+  );
 
   // Chains of the top's own flops are stitched in layout.
   assign scan_out[27:4*LANES] = '0;
@@ -359,7 +559,7 @@ module zdec
     .LANES (LANES)
   ) u_merge (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (merge_rst_n),
     .port_open_next  (core_open_next),
     .lane_valid      (out_valid),
     .lane_ready      (out_ready),
@@ -396,7 +596,7 @@ module zdec
     .DEPTH (4)
   ) u_result_fifo (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (merge_rst_n),
     .push      (result_push),
     .push_data (result_in),
     .pop       (result_pop),
@@ -412,14 +612,14 @@ module zdec
   // synchronous resets take effect.
   zdec_clock_gate u_checker_gate (
     .clk         (clk),
-    .enable      (checker_busy || check_valid || !core_rst_n),
+    .enable      (checker_busy || check_valid || !checker_rst_n),
     .test_enable (scan_en),
     .gated_clk   (checker_clk)
   );
 
   zdec_xxh u_checker (
     .clk              (checker_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (checker_rst_n),
     .in_valid         (check_valid),
     .in_ready         (check_ready),
     .in_data          (check_data),
@@ -437,14 +637,14 @@ module zdec
 
   zdec_clock_gate u_final_gate (
     .clk         (clk),
-    .enable      (final_busy || job_valid || !core_rst_n),
+    .enable      (final_busy || job_valid || !final_rst_n),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
   );
 
   zdec_xxh_final u_final (
     .clk              (final_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (final_rst_n),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_length       (job_length),
@@ -462,7 +662,7 @@ module zdec
   // STATUS
   zdec_top_status u_status (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (status_rst_n),
     .info_valid            (info_valid),
     .info_pop              (info_pop),
     .info_category         (parser_category),
@@ -505,7 +705,7 @@ module zdec
     .LANES (LANES)
   ) u_counters (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (counters_rst_n),
     .cross_rst_n     (cross_clk_rst_n),
     .frame_event      (frame_event),
     .check_take       (check_valid && check_ready),

@@ -57,7 +57,8 @@ module zdec_dispatch
   logic [7:0]   held_frame;
 
   logic         out_taken;
-  logic         can_load;
+  logic         port_free;
+  logic         queue_room;
   logic [63:0]  group_kept;
   logic [127:0] combined;
   logic [4:0]   total;
@@ -77,7 +78,7 @@ module zdec_dispatch
   logic [13:0]  load_size;
 
   assign out_taken = |(blk_valid & blk_ready);
-  assign can_load = blk_valid == '0 || out_taken;
+  assign port_free = blk_valid == '0 || out_taken;
 
   // PACKING
   // Bytes above the count are cleared, because the packing ORs them into place.
@@ -108,7 +109,7 @@ module zdec_dispatch
     group_pop = 1'b0;
 
     if (flush_pending) begin
-      load = can_load && !unit_full;
+      load = queue_room && !unit_full;
       load_end = 1'b1;
       load_data = staged;
       load_bytes = staged_bytes;
@@ -123,12 +124,12 @@ module zdec_dispatch
       if (total >= 5'd8) begin
         load_end = (is_pass && chunk_full) || (group_end && total == 5'd8);
         load_frame_last = group_last && total == 5'd8;
-        load = can_load && !(load_end && unit_full);
+        load = queue_room && !(load_end && unit_full);
         group_pop = load;
       end else if (group_end) begin
         load_end = 1'b1;
         load_bytes = 4'(total);
-        load = can_load && !unit_full;
+        load = queue_room && !unit_full;
         group_pop = load;
       end else begin
         group_pop = 1'b1;
@@ -192,13 +193,55 @@ module zdec_dispatch
     end
   end
 
-  // OUTPUT REGISTER, ONE COPY FOR ALL LANES
+  // OUTPUT QUEUE
+  // Packed beats wait in a two-entry ring with the lane they go to. The
+  // packing looks only at the queue's own count, and the lanes' ready, which
+  // comes late from the far lanes, only moves the head into the port register.
+  localparam int QUEUE_WIDTH = LANE_BITS + 64 + 4 + 1 + 3 + 1 + 1 + 8 + 14;
+
+  logic [QUEUE_WIDTH-1:0] queue [2];
+  logic [QUEUE_WIDTH-1:0] queue_head;
+  logic [1:0]             queue_count;
+  logic                   queue_read;
+  logic                   queue_write;
+  logic                   queue_pop;
+  logic [LANE_BITS-1:0]   head_lane;
+
+  assign queue_room = queue_count != 2'd2;
+  assign queue_pop = port_free && queue_count != 2'd0;
+  assign queue_head = queue[queue_read];
+  assign head_lane = queue_head[QUEUE_WIDTH-1 -: LANE_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(load) - 2'(queue_pop);
+      if (load) begin
+        queue_write <= !queue_write;
+      end
+      if (queue_pop) begin
+        queue_read <= !queue_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      queue[queue_write] <= {lane, load_data, load_bytes, load_end, load_kind, load_first, load_last, load_frame,
+                             load_size};
+    end
+  end
+
+  // PORT REGISTER, ONE COPY FOR ALL LANES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blk_valid <= '0;
-    end else if (load) begin
+    end else if (queue_pop) begin
       for (int k = 0; k < LANES; k++) begin
-        blk_valid[k] <= k == int'(lane);
+        blk_valid[k] <= k == int'(head_lane);
       end
     end else if (out_taken) begin
       blk_valid <= '0;
@@ -206,15 +249,9 @@ module zdec_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      blk_data <= load_data;
-      blk_bytes <= load_bytes;
-      blk_end <= load_end;
-      blk_kind <= load_kind;
-      blk_first <= load_first;
-      blk_last <= load_last;
-      blk_frame <= load_frame;
-      blk_size <= load_size;
+    if (queue_pop) begin
+      {blk_data, blk_bytes, blk_end, blk_kind, blk_first, blk_last, blk_frame, blk_size} <=
+        queue_head[QUEUE_WIDTH-LANE_BITS-1:0];
     end
   end
 

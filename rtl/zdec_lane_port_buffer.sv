@@ -18,9 +18,11 @@ module zdec_lane_port_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             push;
   logic             pop;
+  logic             head_free;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
+  assign head_free = !out_valid || pop;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -29,7 +31,7 @@ module zdec_lane_port_buffer #(
       skid_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      if (!out_valid || pop) begin
+      if (head_free) begin
         out_valid <= skid_valid || push;
         skid_valid <= 1'b0;
         in_ready <= 1'b1;
@@ -43,14 +45,13 @@ module zdec_lane_port_buffer #(
   end
 
   // DATA
+  // The data registers sample the input whenever they could take a beat,
+  // offered or not, and the valid flags say which samples count. This keeps
+  // the port inputs off the register enables.
   always_ff @(posedge clk) begin
-    if (!out_valid || pop) begin
-      if (skid_valid)
-        out_data <= skid_data;
-      else if (push)
-        out_data <= in_data;
-    end
-    if (push && out_valid && !pop)
+    if (head_free)
+      out_data <= skid_valid ? skid_data : in_data;
+    if (!skid_valid)
       skid_data <= in_data;
   end
 

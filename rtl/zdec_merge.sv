@@ -91,17 +91,15 @@ module zdec_merge
 
   logic                 out_push;
   logic [OUT_WIDTH-1:0] out_push_data;
-  logic [OUT_WIDTH-1:0] out_entry [OUT_DEPTH];
-  logic [OUT_WIDTH-1:0] out_head;
+  logic [127:0]         out_data_entry [OUT_DEPTH];
+  logic [18:0]          out_control_entry [OUT_DEPTH];
   logic [1:0]           out_read;
   logic [1:0]           out_write;
-  logic                 out_not_empty;
   logic [2:0]           out_count;
   logic [2:0]           out_count_next;
   logic [2:0]           out_count_pushed;
   logic [2:0]           out_count_popped;
   logic                 out_pop;
-  logic                 port_load;
 
   // LANE READ IN RING ORDER
   // Ready is registered, so the input queue keeps room for the beat that
@@ -244,14 +242,12 @@ module zdec_merge
   assign result_error = closing_error;
   assign result_length = packet_bytes;
 
-  // OUTPUT QUEUE AND PORT REGISTERS
-  // The queue is a ring with its own pointers and the port registers load
-  // only from its head, so that m_axis_tready, which arrives late in the
-  // cycle, drives just the load enable and the read pointer.
-  assign port_load = !m_axis_tvalid || m_axis_tready;
-  assign out_pop = port_load && out_not_empty;
-  assign out_not_empty = out_count != 0;
-  assign out_head = out_entry[out_read];
+  // OUTPUT QUEUE
+  // The stream port shows the head of the queue through a mux rather than
+  // from port registers. m_axis_tready, which arrives late in the cycle, then
+  // moves only the read pointer, the count and tvalid, instead of the enables
+  // of 147 port registers spread along the south edge.
+  assign out_pop = m_axis_tvalid && m_axis_tready;
   assign out_count_pushed = out_push ? out_count + 3'd1 : out_count;
   assign out_count_popped = out_count_pushed - 3'd1;
   assign out_count_next = out_pop ? out_count_popped : out_count_pushed;
@@ -271,35 +267,28 @@ module zdec_merge
         out_write <= out_write + 1'b1;
       end
       // tvalid falls in the cycle in which the core reset is first seen.
-      if (!port_open_next) begin
-        m_axis_tvalid <= 1'b0;
-      end else if (port_load) begin
-        m_axis_tvalid <= out_not_empty;
-      end
+      m_axis_tvalid <= port_open_next && out_count_next != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_push) begin
-      out_entry[out_write] <= out_push_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
-      m_axis_tdata <= out_head[OUT_WIDTH-1 -: 128];
+      out_data_entry[out_write] <= out_push_data[OUT_WIDTH-1 -: 128];
     end
   end
 
   // The control fields are reset so that none is unknown before the first beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tkeep <= '0;
-      m_axis_tuser <= '0;
-      m_axis_tlast <= 1'b0;
-    end else if (out_pop) begin
-      {m_axis_tkeep, m_axis_tuser, m_axis_tlast} <= out_head[18:0];
+      for (int i = 0; i < OUT_DEPTH; i++) begin
+        out_control_entry[i] <= '0;
+      end
+    end else if (out_push) begin
+      out_control_entry[out_write] <= out_push_data[18:0];
     end
   end
+
+  assign m_axis_tdata = out_data_entry[out_read];
+  assign {m_axis_tkeep, m_axis_tuser, m_axis_tlast} = out_control_entry[out_read];
 
 endmodule

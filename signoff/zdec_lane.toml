@@ -20,7 +20,7 @@ sdc = ["constraints/zdec_lane_shift.sdc"]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.95]
 
 [[timing.port]]
 name = ["*"]
