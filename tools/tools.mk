@@ -1,5 +1,6 @@
 SYNTH := gatesyn
 PNR := laypnr -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy sim
 EQUIV := eqcheck
 
@@ -41,3 +42,9 @@ equivalence_run = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) -f $(1) --top $(2) --seed $(3)
+
+# Netlists run in four states with the timing paths and checks of the cell
+# models off. The tests take the same command from SIMULATE_NETLIST.
+SIMULATE_NETLIST := $(SIM) -nospecify --threads 2
+# $(call simulate_netlist,FILE_LIST,TOP)
+simulate_netlist = $(SIMULATE_NETLIST) -f $(1) --top $(2) --seed 1
