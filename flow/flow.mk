@@ -19,7 +19,15 @@ TOP_SDC := constraints/zdec_func.sdc constraints/zdec_shift.sdc constraints/zdec
 
 .PHONY: platform synth-lane synth-top place-lane place-top check-floorplan eq-lane ci-flow \
 	floorplan-lane pdn-lane global-place-lane check-lane-stage views-lane \
-	floorplan-top pdn-top global-place-top test-no-256x128 test-floorplan
+	floorplan-top pdn-top global-place-top test-no-256x128 test-floorplan \
+	cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top \
+	views-top gds-top layout handoff images check-slvt flat-timing scan-shift reset-xcheck \
+	test-slvt test-flat-timing test-scan-shift test-reset-xcheck test-checks eq-lane-final
+
+# Threads for each layout step. The count is fixed rather than taken from
+# the machine, so that runs repeat.
+export THREADS ?= 8
+export PNR_HOOKS
 
 # TECHNOLOGY
 platform:
@@ -61,32 +69,184 @@ place-lane: global-place-lane
 check-lane-stage: global-place-lane
 	SETTINGS=flow/lane/setup.tcl STAGE_DB=$(LANE)/4_global_place.odb $(PNR) flow/common/check_stage.tcl
 
-# Abstract and timing views of the placed lane, for the top.
-views-lane: place-lane
-	$(STAGE) $(LANE)/6_views_ss $(LANE)/5_detail_place.odb flow/lane/setup.tcl $(COMMON) \
-		flow/lane/views.tcl $(LANE_SDC) -- env VIEW_CORNER=ss $(PNR) flow/lane/views.tcl
-	$(STAGE) $(LANE)/6_views_tt $(LANE)/5_detail_place.odb flow/lane/setup.tcl $(COMMON) \
-		flow/lane/views.tcl $(LANE_SDC) -- env VIEW_CORNER=tt $(PNR) flow/lane/views.tcl
-	$(STAGE) $(LANE)/6_views_ff $(LANE)/5_detail_place.odb flow/lane/setup.tcl $(COMMON) \
-		flow/lane/views.tcl $(LANE_SDC) -- env VIEW_CORNER=ff $(PNR) flow/lane/views.tcl
+# ROUTING STAGES
+# The stages after placement are shared by both levels, which differ only in
+# their settings.
+# $(call route_stage,BUILD,STAGE,INPUTS,LEVEL,SCRIPT,SDC_FILES[,ENVIRONMENT])
+route_stage = $(STAGE) $(1)/$(2) $(3) flow/$(4)/setup.tcl $(COMMON) flow/common/$(5).tcl $(6) -- \
+	env SETTINGS=flow/$(4)/setup.tcl $(7) $(PNR) flow/common/$(5).tcl
+
+cts-lane: place-lane
+	$(call route_stage,$(LANE),6_cts,$(LANE)/5_detail_place.odb flow/common/clock.tcl $(PNR_HOOKS),lane,cts,$(LANE_SDC))
+
+# The global route is judged before detailed routing starts: overflow in
+# reports/7_congestion.rpt and the log, and timing in reports/7_global_route.txt.
+global-route-lane: cts-lane
+	$(call route_stage,$(LANE),7_global_route,$(LANE)/6_cts.odb,lane,global_route,$(LANE_SDC))
+	@cat $(LANE)/reports/7_global_route.txt
+
+route-lane: global-route-lane
+	$(call route_stage,$(LANE),8_detail_route,$(LANE)/7_global_route.odb,lane,detail_route,$(LANE_SDC))
+	$(call route_stage,$(LANE),9_final,$(LANE)/8_detail_route.odb,lane,finish,$(LANE_SDC))
+	@cat $(LANE)/reports/9_final.txt
+
+# Abstract and timing views of the routed lane, for the top. Each corner is
+# written in a session of its own, so that no other corner's delays leak
+# into it.
+$(LANE)/views.sdc: $(LANE_SDC)
+	@mkdir -p $(LANE)
+	grep -v '^set_driving_cell' constraints/zdec_lane_func.sdc > $@
+
+views-lane: route-lane $(LANE)/views.sdc
+	$(call route_stage,$(LANE),10_views_ss,$(LANE)/9_final.odb $(LANE)/zdec_lane_ss.spef $(LANE)/views.sdc,lane,views,$(LANE_SDC),VIEW_CORNER=ss)
+	$(call route_stage,$(LANE),10_views_tt,$(LANE)/9_final.odb $(LANE)/zdec_lane_tt.spef $(LANE)/views.sdc,lane,views,$(LANE_SDC),VIEW_CORNER=tt)
+	$(call route_stage,$(LANE),10_views_ff,$(LANE)/9_final.odb $(LANE)/zdec_lane_ff.spef $(LANE)/views.sdc,lane,views,$(LANE_SDC),VIEW_CORNER=ff)
+
+# GDS
+# The final DEF and GDS of each level stand in BUILD/final, where sign-off
+# reads them.
+# $(call merge_gds,BUILD,LEVEL,EXTRA_LEF,EXTRA_GDS)
+merge_gds = klayout -zz -r scripts/merge_gds.py -rd design=$(2) -rd def=$(1)/9_final.def \
+	-rd lefs="$$(cat $(PLATFORM)/tech_lef.list $(PLATFORM)/cell_lef.list) $(PLATFORM)/lef/fakeram_256x64.lef \
+	$(PLATFORM)/lef/fakeram7_256x32.lef $(3)" -rd gds="$$(ls $(PLATFORM)/gds/*.gds) $(4)" \
+	-rd empty='fakeram*' -rd out=$(1)/final/$(2).gds
+
+gds-lane: route-lane
+	$(STAGE) $(LANE)/11_gds $(LANE)/9_final.def scripts/merge_gds.py -- $(call merge_gds,$(LANE),zdec_lane)
 
 # TOP LAYOUT
+# The lane's abstract and its timing views are inputs of every top stage,
+# so a new lane view redoes the top.
+LANE_VIEWS := $(LANE)/zdec_lane.lef $(LANE)/zdec_lane_ss.lib $(LANE)/zdec_lane_tt.lib $(LANE)/zdec_lane_ff.lib
 floorplan-top: synth-top views-lane
-	$(STAGE) $(TOP)/2_floorplan $(TOP)/1_synth/zdec.v $(LANE)/zdec_lane.lef flow/top/setup.tcl $(COMMON) \
+	$(STAGE) $(TOP)/2_floorplan $(TOP)/1_synth/zdec.v $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) \
 		flow/common/scan.tcl flow/top/floorplan.tcl $(TOP_SDC) -- $(PNR) flow/top/floorplan.tcl
 
 pdn-top: floorplan-top
-	$(STAGE) $(TOP)/3_pdn $(TOP)/2_floorplan.odb flow/top/setup.tcl $(COMMON) flow/top/pdn.tcl -- \
+	$(STAGE) $(TOP)/3_pdn $(TOP)/2_floorplan.odb $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) flow/top/pdn.tcl -- \
 		$(PNR) flow/top/pdn.tcl
 
 global-place-top: pdn-top
-	$(STAGE) $(TOP)/4_global_place $(TOP)/3_pdn.odb flow/top/setup.tcl $(COMMON) \
+	$(STAGE) $(TOP)/4_global_place $(TOP)/3_pdn.odb $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) \
 		flow/common/scan.tcl flow/top/global_place.tcl -- $(PNR) flow/top/global_place.tcl
 
 place-top: global-place-top
-	$(STAGE) $(TOP)/5_detail_place $(TOP)/4_global_place.odb flow/top/setup.tcl $(COMMON) \
+	$(STAGE) $(TOP)/5_detail_place $(TOP)/4_global_place.odb $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) \
 		flow/top/detail_place.tcl -- $(PNR) flow/top/detail_place.tcl
 	@cat $(TOP)/reports/5_detail_place.txt
+
+cts-top: place-top
+	$(call route_stage,$(TOP),6_cts,$(TOP)/5_detail_place.odb $(LANE_VIEWS) flow/common/clock.tcl $(PNR_HOOKS),top,cts,$(TOP_SDC))
+
+global-route-top: cts-top
+	$(call route_stage,$(TOP),7_global_route,$(TOP)/6_cts.odb $(LANE_VIEWS),top,global_route,$(TOP_SDC))
+	@cat $(TOP)/reports/7_global_route.txt
+
+route-top: global-route-top
+	$(call route_stage,$(TOP),8_detail_route,$(TOP)/7_global_route.odb $(LANE_VIEWS),top,detail_route,$(TOP_SDC))
+	$(call route_stage,$(TOP),9_final,$(TOP)/8_detail_route.odb $(LANE_VIEWS),top,finish,$(TOP_SDC))
+	@cat $(TOP)/reports/9_final.txt
+
+$(TOP)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(TOP)
+	grep -v '^set_driving_cell' constraints/zdec_func.sdc > $@
+
+views-top: route-top $(TOP)/views.sdc
+	$(call route_stage,$(TOP),10_views_ss,$(TOP)/9_final.odb $(TOP)/zdec_ss.spef $(TOP)/views.sdc,top,views,$(TOP_SDC),VIEW_CORNER=ss)
+	$(call route_stage,$(TOP),10_views_tt,$(TOP)/9_final.odb $(TOP)/zdec_tt.spef $(TOP)/views.sdc,top,views,$(TOP_SDC),VIEW_CORNER=tt)
+	$(call route_stage,$(TOP),10_views_ff,$(TOP)/9_final.odb $(TOP)/zdec_ff.spef $(TOP)/views.sdc,top,views,$(TOP_SDC),VIEW_CORNER=ff)
+
+# The lanes' GDS is merged in by cell name, over their abstract.
+gds-top: route-top gds-lane
+	$(STAGE) $(TOP)/11_gds $(TOP)/9_final.def $(LANE)/final/zdec_lane.gds scripts/merge_gds.py -- \
+		$(call merge_gds,$(TOP),zdec,$(LANE)/zdec_lane.lef,$(LANE)/final/zdec_lane.gds)
+
+layout: gds-lane gds-top
+
+# HAND-OFF
+HANDOFF := build/handoff
+handoff: layout views-lane views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/zdec_lane $(HANDOFF)/zdec
+	cp $(LANE)/final/zdec_lane.gds $(LANE)/final/zdec_lane.def $(LANE)/zdec_lane.lef $(LANE)/zdec_lane.v $(LANE)/zdec_lane_*.lib \
+		$(LANE)/zdec_lane_*.spef $(LANE_SDC) $(HANDOFF)/zdec_lane/
+	cp $(TOP)/final/zdec.gds $(TOP)/final/zdec.def $(TOP)/zdec.lef $(TOP)/zdec.v $(TOP)/zdec_*.lib \
+		$(TOP)/zdec_*.spef $(TOP_SDC) $(HANDOFF)/zdec/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# PICTURES
+# Small pictures of both final layouts for the documents. They are drawn by
+# OpenROAD's viewer without a display, which the router cannot do.
+LAYOUT_LEFS = $$(cat $(PLATFORM)/tech_lef.list $(PLATFORM)/cell_lef.list) $(PLATFORM)/lef/fakeram_256x64.lef \
+	$(PLATFORM)/lef/fakeram7_256x32.lef
+images: route-lane route-top
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LEFS="$(LAYOUT_LEFS)" DEF=$(LANE)/9_final.def IMAGE=doc/images/zdec_lane.png \
+		WIDTH=600 HIDE=M5 openroad -no_init -exit scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen LEFS="$(LAYOUT_LEFS) $(LANE)/zdec_lane.lef" DEF=$(TOP)/9_final.def \
+		IMAGE=doc/images/zdec.png WIDTH=800 HIDE="M8 M9" openroad -no_init -exit scripts/layout_image.tcl
+
+# OWN SIGN-OFF CHECKS
+check-slvt: route-lane route-top
+	scripts/check_slvt.py $(LANE)/9_final.def
+	scripts/check_slvt.py $(TOP)/9_final.def
+
+# Flat timing of the top with the six lanes from their own netlist and SPEF,
+# at SS and FF in both modes. Each run is a session of its own. The router
+# times it by default. OpenSTA runs the same script (FLAT_TIMER="sta
+# -no_splash -exit"), but took over 4.8 GB while it read the SDC.
+# The memories have a typical view only, so the lane's derate for them is
+# read with the top's constraints.
+FLAT := build/flat_timing
+FLAT_TIMER ?= $(PNR)
+LANE_FLAT = LIBS=$(FLAT)/libs_$(2).list TOP=zdec NETLISTS="$(LANE)/zdec_lane.v $(TOP)/zdec.v" \
+	SPEF=$(TOP)/zdec_$(2).spef BLOCK=zdec_lane BLOCK_SPEF=$(LANE)/zdec_lane_$(2).spef
+flat_timing = env MODE=$(1) CORNER=$(2) $(LANE_FLAT) SDC="$(3) constraints/zdec_lane_memories.sdc" \
+	REPORT=$(FLAT)/$(1)_$(2).txt $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
+
+flat-timing: route-lane route-top
+	@mkdir -p $(FLAT)
+	cat $(PLATFORM)/cells_SS.list > $(FLAT)/libs_ss.list
+	cat $(PLATFORM)/cells_FF.list > $(FLAT)/libs_ff.list
+	for corner in ss ff; do \
+		echo $(PLATFORM)/lib/fakeram_256x64.lib >> $(FLAT)/libs_$$corner.list; \
+		echo $(PLATFORM)/lib/fakeram7_256x32.lib >> $(FLAT)/libs_$$corner.list; \
+	done
+	rm -f $(FLAT)/*.txt
+	status=0; \
+	$(call flat_timing,func,ss,constraints/zdec_func.sdc) || status=1; \
+	$(call flat_timing,func,ff,constraints/zdec_func.sdc) || status=1; \
+	$(call flat_timing,shift,ss,constraints/zdec_shift.sdc) || status=1; \
+	$(call flat_timing,shift,ff,constraints/zdec_shift.sdc) || status=1; \
+	cat $(FLAT)/*.txt; \
+	exit $$status
+
+# Gate-level simulations of the final netlists. The kit's combinational
+# models are copied for every threshold and the registers get models of
+# their own.
+SIM_MODELS := build/sim/cells.v
+$(SIM_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(KIT_DIR)/verilog/stdcell $@
+
+NETLIST_SOURCES = $(SIM_MODELS) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
+	$(LANE)/zdec_lane.v $(TOP)/zdec.v
+SCAN := build/scan_shift
+SCAN_TABLES = --lane-table $(LANE)/scan_chains.tsv --top-table $(TOP)/scan_chains.tsv
+
+# Every one of the 28 chains of the top, through the lanes, in shift mode.
+scan-shift: route-lane route-top $(SIM_MODELS)
+	python3 scripts/scan_shift.py prepare $(SCAN_TABLES) --work $(SCAN) $(addprefix --source ,$(NETLIST_SOURCES))
+	$(call simulate_netlist,$(SCAN)/files.f,scan_shift_tb) > $(SCAN)/simulation.log 2>&1 || \
+		{ tail -20 $(SCAN)/simulation.log; exit 1; }
+	python3 scripts/scan_shift.py check $(SCAN_TABLES) --work $(SCAN)
+
+# No control output of the top is unknown once both resets have been held.
+XCHECK := build/reset_xcheck
+reset-xcheck: route-lane route-top $(SIM_MODELS)
+	@mkdir -p $(XCHECK)
+	printf '%s\n' $(NETLIST_SOURCES) scripts/sim/reset_xcheck_tb.sv > $(XCHECK)/files.f
+	$(call simulate_netlist,$(XCHECK)/files.f,reset_xcheck_tb) > $(XCHECK)/simulation.log 2>&1; \
+		status=$$?; tail -12 $(XCHECK)/simulation.log; exit $$status
 
 # FLOORPLAN CHECK
 # Holds the latest lane database to the floorplan rules. The top is checked
@@ -115,12 +275,31 @@ eq-lane: platform
 	$(call equivalence_job,zdec_lane,'clk',$(LANE_EQ))
 	$(call equivalence_run,$(LANE_EQ))
 
+# The routed lane against the RTL.
+eq-lane-final: route-lane
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eq-lane LANE_LAST_DEF=$(LANE)/9_final.def
+
 # TESTS
 test-no-256x128:
 	tests/test_no_256x128.sh
 
 test-floorplan: platform
 	tests/test_floorplan.sh
+
+test-slvt:
+	tests/test_slvt.sh
+
+test-flat-timing: platform
+	env TIMER="$(FLAT_TIMER)" tests/test_flat_timing.sh
+
+# These two run on the final netlists of both levels, and fail without them.
+test-scan-shift: $(SIM_MODELS)
+	env SIMULATE_NETLIST="$(SIMULATE_NETLIST)" tests/test_scan_shift.sh
+
+test-reset-xcheck: $(SIM_MODELS)
+	env SIMULATE_NETLIST="$(SIMULATE_NETLIST)" tests/test_reset_xcheck.sh
+
+test-checks: test-slvt test-flat-timing test-scan-shift test-reset-xcheck
 
 # CI
 # The lane through global placement with its checks, then equivalence, then

@@ -178,21 +178,48 @@ proc link_chain {block chain order scan_en} {
         }
     }
 
-    # The port leaves whatever drove it in the RTL, and a tie cell left with
-    # nothing to drive is removed.
+    # The port leaves whatever drove it in the RTL, and the tie cell and
+    # buffers left with nothing to drive are removed. A dangling net named
+    # after the port would otherwise be renamed in the netlist but not in
+    # the SPEF.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
     $port connect $previous
     if {$old ne "NULL" && $old ne $previous} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
+        remove_unloaded $old
+    }
+}
+
+proc remove_unloaded {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
+        if {$loads > 0} {
+            continue
         }
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isInputSignal] && $input ne "NULL" && $input ni $pending} {
+                    lappend pending $input
+                }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
     }
 }

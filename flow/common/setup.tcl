@@ -1,4 +1,5 @@
 set platform build/platform
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 proc read_list {path} {
     set channel [open $path r]
@@ -39,6 +40,16 @@ foreach corner $corners {
     }
 }
 
+# FILL
+# Each threshold has its own implant, so each row gap is filled with cells
+# of the threshold beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # CELLS OUT OF USE
 # The kit's thinnest cells crowd the pins. DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
@@ -52,9 +63,23 @@ proc set_parasitics_model {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Sizing first keeps each cell's threshold, and a second pass may then swap
+# thresholds on the paths that still miss.
+proc repair_setup_keeping_vt {} {
+    set_opt_config -keep_sizing_vt 1
+    repair_timing -setup -skip_vt_swap
+    set_opt_config -keep_sizing_vt 0
+    repair_timing -setup -sequence vt_swap
+}
+
+# Once the tree is built, the port budgets in the SDC count from the mean
+# clock arrival, so a script past the tree sets clock_tree_built first.
 proc load_stage {odb sdc} {
     read_db $odb
     read_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_parasitics_model
 }
 
@@ -64,11 +89,15 @@ proc save_stage {name} {
     write_def $build/$name.def
 }
 
-proc report_stage {name} {
+# Wires are estimated from the placement or the global route until the
+# layout is extracted, after which the caller has read its SPEF.
+proc report_stage {name {parasitics placement}} {
     global build
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
 
     set cells 0
     set slvt 0
@@ -86,6 +115,8 @@ proc report_stage {name} {
         }
         if {[$master getType] eq "CORE_WELLTAP"} {
             incr taps
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } else {
             incr cells
         }

@@ -100,7 +100,7 @@ set side [expr {sqrt($core_area)}]
 # column a strip of ten rows is kept, so that the M2 rails pass under it and
 # join the column's M5 straps to the rest of the grid.
 set least_width [expr {6 * $macro_width + 3 * $double_gap + 4 * $site_width}]
-set least_height [expr {4 * $macro_height + $macro_halo + 10 * 0.27}]
+set least_height [expr {4 * $macro_height + 3 * $bank_gap + $macro_halo + 10 * 0.27}]
 
 # The height is set first, since the columns usually bind it, and the width
 # then gives the target utilization.
@@ -156,8 +156,9 @@ proc place_memory {inst x y} {
 # top bank of each column lines up with the north band and shares its gap.
 set east_column_x [on_grid_x [expr {$core_x1 - $macro_width}]]
 set top_bank_y [on_grid_y [expr {$core_y1 - $macro_height}]]
+set bank_pitch [expr {$macro_height + $bank_gap}]
 foreach bank {0 1 2 3} {
-    set y [expr {$top_bank_y - (3 - $bank) * $macro_height}]
+    set y [expr {$top_bank_y - (3 - $bank) * $bank_pitch}]
     place_memory [lindex $history $bank] $core_x0 $y
     place_memory [lindex $literal_buffer $bank] $east_column_x $y
 }
@@ -231,7 +232,7 @@ proc keep_out {x0 y0 x1 y1} {
 }
 
 foreach bank {0 1 2} {
-    set y [expr {$top_bank_y - (3 - $bank) * $macro_height}]
+    set y [expr {$top_bank_y - (3 - $bank) * $bank_pitch}]
     keep_out $west_column_edge $y [expr {$west_column_edge + $single_gap}] [expr {$y + $macro_height}]
     keep_out [expr {$east_column_edge - $single_gap}] $y $east_column_edge [expr {$y + $macro_height}]
 }

@@ -14,6 +14,10 @@ set pin_layer M5
 
 # MACROS
 set macro_halo 2.0 ;# rows cut around every macro, as the power grid needs
+# Stacked banks stand apart by six M4 tracks. Abutted, the pins at the edge
+# of one bank could only be reached too near the obstruction of the next,
+# which left M4 spacing faults after detailed routing.
+set bank_gap 0.288
 set escape_share 0.5 ;# share of the M3 and M5 tracks in a gap that a pin face may take
 # Orientation by wrapper path. Pins are on the west edge in R0, so MY turns
 # them east.
@@ -55,3 +59,17 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set max_skew 30 ;# ps, within the sign-off bound on port registers
+set hold_margin 5 ;# ps, what flat timing loses inside the lane
+
+# GLOBAL ROUTE
+# Capacity held back on each layer for the detailed router. At 0.25 on
+# every layer the only overflow was horizontal, in the middle of the logic,
+# so M4 gives back some of its share. M2 keeps its share for pin access.
+set routing_adjustments {M2-M5 0.25 M4 0.15}

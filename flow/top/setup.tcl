@@ -58,3 +58,17 @@ set m9_pitch 25.0
 # PLACEMENT
 set place_density 0.55
 set own_chains {clk 3 apb_pclk 1}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set max_skew 30 ;# ps
+set hold_margin 15 ;# ps, over the 8 ps that extraction took from one scan hop
+
+# GLOBAL ROUTE
+# At 0.25 on every layer the edges over the adjusted capacity were all in
+# the south strip and nearly all horizontal, on M6 (37) and M4 (13), so
+# those two give back part of their share.
+set routing_adjustments {M2-M7 0.25 M4 0.15 M6 0.15}

@@ -1,0 +1,41 @@
+source $::env(SETTINGS)
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/6_cts.odb $func_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# LAYER ADJUSTMENTS
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# GLOBAL ROUTE
+# Congestion is allowed here so that an overflowing route still leaves a
+# database and a map to judge before detailed routing is started.
+file mkdir $build/reports
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/7_congestion.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_setup_keeping_vt
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this normally finds
+# nothing. It is kept so that a changed LEF is still repaired.
+if {[check_antennas] > 0} {
+    repair_antennas -ratio_margin 30
+}
+
+global_connect
+write_guides $build/7_global_route.guide
+save_stage 7_global_route
+report_stage 7_global_route global_routing
+report_clock_skew

@@ -1,0 +1,111 @@
+Layout runs
+===========
+
+One row for each run that decided something. Setup is at SS and hold at FF,
+both in functional mode, from the run's last stage (placement estimates up
+to run 01, extracted wires from run 04 on). Overflow counts gcell edges over
+their real capacity after global routing. Utilization counts cells, taps
+and macros over the core, with the lanes counted as macros at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router violations
+     - Utilization
+   * - 01
+     - lane
+     - 05:26
+     - detailed placement
+     - -35.4 / -1,485
+     - -11.2
+     - not routed
+     - not routed
+     - 52.8%
+   * - 01
+     - top
+     - 05:26
+     - detailed placement
+     - -140.4 / -140
+     - +1.8
+     - not routed
+     - not routed
+     - 79.4%
+   * - 02
+     - lane
+     - 05:44
+     - clock tree (four trials)
+     - +1.4 / 0
+     - +6.0
+     - not routed
+     - not routed
+     - 53.8%
+   * - 03
+     - lane
+     - 05:44
+     - detailed route (banks abutted)
+     - 0.0 / 0
+     - +7.9
+     - 0
+     - 6
+     - 54.1%
+   * - 04
+     - lane
+     - 05:44
+     - GDS
+     - +5.3 / 0
+     - +6.7
+     - 0
+     - 0
+     - 54.2%
+   * - 04
+     - top
+     - 05:44
+     - GDS
+     - -336.3 / -217,081
+     - -8.1
+     - 0
+     - 0
+     - 79.8%
+   * - 05
+     - lane
+     - 06:08
+     - GDS and views
+     - +5.3 / 0
+     - +6.5
+     - 0
+     - 0
+     - 53.9%
+   * - 05
+     - top
+     - 06:08
+     - GDS and views
+     - -258.7 / -101,761
+     - +11.2
+     - 0
+     - 0
+     - 79.7%
+   * - 06
+     - lane
+     - 06:37
+     - GDS and views
+     - +1.6 / 0
+     - +3.1
+     - 0
+     - 0
+     - 54.1%
+   * - 06
+     - top
+     - 06:37
+     - GDS and views
+     - -104.9 / -105
+     - +1.8
+     - 0
+     - 0
+     - 79.7%
