@@ -28,13 +28,6 @@ set_input_delay {*}$core -min 0 $stream_inputs
 set_output_delay {*}$core -max 470 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
-# SCAN PORTS
-# 30% of the core period.
-set_input_delay {*}$core -max 353 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$core -max 353 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
 # APB PORTS
 set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -43,6 +36,26 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# SCAN PORTS
+# 30% of the period of the clock that each chain shifts on. Chain 27 holds the
+# pclk flops, so its ports are timed against pclk.
+set clk_scan_in_names {scan_en scan_mode}
+set clk_scan_out_names {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend clk_scan_in_names "scan_in\[$chain\]"
+  lappend clk_scan_out_names "scan_out\[$chain\]"
+}
+set clk_scan_inputs [get_ports $clk_scan_in_names]
+set clk_scan_outputs [get_ports $clk_scan_out_names]
+set_input_delay {*}$core -max 353 $clk_scan_inputs
+set_input_delay {*}$core -min 0 $clk_scan_inputs
+set_output_delay {*}$core -max 353 $clk_scan_outputs
+set_output_delay {*}$core -min 0 $clk_scan_outputs
+set_input_delay {*}$apb -max 3000 [get_ports {scan_in[27]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$apb -max 3000 [get_ports {scan_out[27]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[27]}]
 
 # RESETS
 # Both resets are asserted asynchronously into their synchronizers in each
