@@ -62,6 +62,7 @@ module zdec_exec (
   output logic        error,
   output logic [13:0] out_size,
   output logic [10:0] written_words,      // words written from the word at base
+  output logic [10:0] claimed_words,      // written or waiting at the write port
   output logic [13:0] rep_out_1,
   output logic [13:0] rep_out_2,
   output logic [13:0] rep_out_3
@@ -138,7 +139,9 @@ module zdec_exec (
   // COMMANDS
   localparam int CMD_DEPTH = 8;
   localparam int LIT_DEPTH = 4;
-  localparam int MATCH_DEPTH = 8;
+  localparam int MATCH_DEPTH = 12;
+  localparam int WQ_DEPTH = 6;               // at most 7 words unwritten, within the 8 recent words
+  localparam int WQ_URGENT = 2;
 
   typedef struct packed {
     logic [13:0] ll;
@@ -199,10 +202,12 @@ module zdec_exec (
   logic [3:0]    lit_take;
   logic [3:0]    match_take;
   logic          match_finish;
+  logic [63:0]   next_match_bytes;        // the next command's match, behind the one in progress
+  logic [3:0]    next_match_available;
 
   // WRITE QUEUE
-  logic [10:0]   wq_word [4];
-  logic [63:0]   wq_data [4];
+  logic [10:0]   wq_word [WQ_DEPTH];
+  logic [63:0]   wq_data [WQ_DEPTH];
   logic [2:0]    wq_count;
   logic          wq_push;
   logic [10:0]   wq_push_word;
@@ -437,6 +442,7 @@ module zdec_exec (
   logic [9:0]  rd_slot_second;
   logic        rd_ready;
   logic        rd_ready_second;
+  logic        rd_cross;                  // second port reads the next match
   logic signed [11:0] rd_word;
   logic signed [11:0] rd_word_second;
   logic        rd_for_match;              // request on port A belongs to the match stream
@@ -470,6 +476,12 @@ module zdec_exec (
 
   assign ports_free = (!hist_rd_req || hist_rd_gnt) && (!hist_rd2_req || hist_rd2_gnt);
 
+  // Reads go before the executor's writes at the banks. A read to the bank of a waiting write is held back
+  // while two or more words wait in the write queue, so that the copy engine does not stall on a full queue.
+  logic write_urgent;
+
+  assign write_urgent = hist_wr_req && wq_count >= 3'(WQ_URGENT);
+
   always_comb begin
     logic [3:0] room;
     rd_issue = 1'b0;
@@ -480,6 +492,7 @@ module zdec_exec (
     rd_word_second = '0;
     rd_ready = 1'b0;
     rd_ready_second = 1'b0;
+    rd_cross = 1'b0;
     rd_pop = 1'b0;
     bypass_first = 1'b0;
     bypass_second = 1'b0;
@@ -495,8 +508,12 @@ module zdec_exec (
                    && match_outstanding < 4'd7) begin
         rd_word = rd_fifo[0].word + 12'(signed'({1'b0, rd_index}));
         rd_slot = rd_fifo[0].slot + rd_index[9:0];
-        rd_word_second = rd_word + 12'sd1;
-        rd_slot_second = rd_slot + 10'd1;
+        // The second port takes the first word of the next match when the first port takes the last word of
+        // this one. Only a next match of two words or more is started, so that one command is popped a cycle.
+        rd_cross = rd_index + 11'd1 == rd_fifo[0].count && rd_count >= 4'd2 && rd_fifo[1].count >= 11'd2
+                   && rd_fifo[1].slot[1:0] != rd_slot[1:0];
+        rd_word_second = rd_cross ? rd_fifo[1].word : rd_word + 12'sd1;
+        rd_slot_second = rd_cross ? rd_fifo[1].slot : rd_slot + 10'd1;
         bypass_first = recent_word(rd_word, stage_word);
         bypass_second = recent_word(rd_word_second, stage_word);
         bypass_index_first = 3'(stage_word - 11'(rd_word) - 11'd1);
@@ -509,9 +526,10 @@ module zdec_exec (
           rd_ready_second = !pending(rd_slot_second, pending_slot, pending_words);
         else
           rd_ready_second = bypass_second || rd_word_second < signed'({1'b0, written_words});
-        rd_issue = rd_ready;
-        rd_issue_second = rd_ready && rd_ready_second && rd_index + 11'd1 < rd_fifo[0].count && room >= 4'd2;
-        rd_pop = rd_ready && rd_index + (rd_issue_second ? 11'd2 : 11'd1) == rd_fifo[0].count;
+        rd_issue = rd_ready && !(write_urgent && rd_slot[1:0] == hist_wr_addr[1:0]);
+        rd_issue_second = rd_issue && rd_ready_second && (rd_index + 11'd1 < rd_fifo[0].count || rd_cross)
+                          && room >= 4'd2 && !(write_urgent && rd_slot_second[1:0] == hist_wr_addr[1:0]);
+        rd_pop = rd_issue && (rd_cross || rd_index + (rd_issue_second ? 11'd2 : 11'd1) == rd_fifo[0].count);
       end else if (state == FLUSH_READ && !flush_read_issued) begin
         rd_slot = base_word + stage_word[9:0];
         rd_issue = !pending(rd_slot, pending_slot, pending_words) && wq_count == 3'd0 && !hist_wr_req;
@@ -544,7 +562,10 @@ module zdec_exec (
           flush_read_issued <= 1'b1;
       end
       if (rd_issue && state == RUN) begin
-        rd_index <= rd_pop ? 11'd0 : rd_index + (rd_issue_second ? 11'd2 : 11'd1);
+        if (rd_pop)
+          rd_index <= (rd_cross && rd_issue_second) ? 11'd1 : 11'd0;
+        else
+          rd_index <= rd_index + (rd_issue_second ? 11'd2 : 11'd1);
         issue_tag <= issue_tag + (rd_issue_second ? 3'd2 : 3'd1);
       end
       if (rd_issue_second && !bypass_second)
@@ -655,7 +676,14 @@ module zdec_exec (
     .take_bytes   (lit_take),
     .take_finish  (1'b0),
     .load_offset  (1'b0),
-    .new_offset   (3'd0)
+    .new_offset   (3'd0),
+    .view_after_take (1'b0),
+    .view_take_bytes (4'd0),
+    .view_offset     (3'd0),
+    .view_bytes      (),
+    .view_available  (),
+    .take_view       (1'b0),
+    .take_view_bytes (4'd0)
   );
 
   zdec_exec_stream #(
@@ -675,7 +703,14 @@ module zdec_exec (
     .take_bytes   (match_take),
     .take_finish  (match_finish),
     .load_offset  (match_load),
-    .new_offset   (match_load_offset)
+    .new_offset   (match_load_offset),
+    .view_after_take (!lit_phase && cur_from_ring),
+    .view_take_bytes (first_take),
+    .view_offset     (cmd_fifo[0].source_offset),
+    .view_bytes      (next_match_bytes),
+    .view_available  (next_match_available),
+    .take_view       (second && second_next),
+    .take_view_bytes (second_take)
   );
 
   // COPY ENGINE
@@ -688,6 +723,7 @@ module zdec_exec (
   logic [7:0] first_source [8];
   logic       second_lit;                 // next command's literals follow the match
   logic       second_match;               // this command's match follows its literals
+  logic       second_next;                // the next command's match from the ring follows this match
   logic [13:0] second_left;
   logic [3:0] second_room;
   logic [3:0] second_take;
@@ -723,19 +759,31 @@ module zdec_exec (
     // second segment
     second_match = lit_phase && first_ends && cur_match != 14'd0 && cur_from_ring;
     second_lit = !lit_phase && first_ends && cmd_count != 4'd0 && cmd_fifo[0].ll != 14'd0;
-    second_left = second_match ? cur_match : cmd_fifo[0].ll;
     second_room = 4'd8 - first_take;
+    // A next match that would also end in this cycle waits for a cycle of its own, so that a popped command
+    // is never empty.
+    second_next = !lit_phase && first_ends && cmd_count != 4'd0 && cmd_fifo[0].ll == 14'd0 && cmd_fifo[0].from_ring
+                  && !cmd_fifo[0].final_command && cmd_fifo[0].ml > {10'd0, second_room};
+    second_left = second_match ? cur_match : second_next ? cmd_fifo[0].ml : cmd_fifo[0].ll;
     second_take = ({10'd0, second_room} < second_left) ? second_room : second_left[3:0];
     if (second_match)
       second_ready = match_available >= second_take;
+    else if (second_next)
+      second_ready = next_match_available >= second_take;
     else
       second_ready = lit_rle || lit_available >= second_take;
-    second = (second_match || second_lit) && second_take != 4'd0 && second_ready;
+    second = (second_match || second_lit || second_next) && second_take != 4'd0 && second_ready;
 
-    for (int i = 0; i < 8; i++)
-      second_source[i] = second_match ? match_bytes[8*i +: 8] : (lit_rle ? lit_rle_byte : lit_bytes[8*i +: 8]);
+    for (int i = 0; i < 8; i++) begin
+      if (second_match)
+        second_source[i] = match_bytes[8*i +: 8];
+      else if (second_next)
+        second_source[i] = next_match_bytes[8*i +: 8];
+      else
+        second_source[i] = lit_rle ? lit_rle_byte : lit_bytes[8*i +: 8];
+    end
 
-    advance = first_ready && wq_count != 3'd4;
+    advance = first_ready && wq_count != 3'(WQ_DEPTH);
     second = second && advance;
     take = advance ? first_take + (second ? second_take : 4'd0) : 4'd0;
 
@@ -818,7 +866,7 @@ module zdec_exec (
       if (cmd_pop) begin
         cur_valid <= 1'b1;
         cur_lit <= cmd_fifo[0].ll - ((second && second_lit) ? {10'd0, second_take} : 14'd0);
-        cur_match <= cmd_fifo[0].ml;
+        cur_match <= cmd_fifo[0].ml - ((second && second_next) ? {10'd0, second_take} : 14'd0);
         cur_from_ring <= cmd_fifo[0].from_ring;
         cur_final <= cmd_fifo[0].final_command;
         for (int i = 0; i < 8; i++)
@@ -912,16 +960,19 @@ module zdec_exec (
 
   assign wq_slot = base_word + wq_word[0][9:0];
   // a cancelled unit drops its queued words, so nothing is written once the unit has been closed
-  assign wq_pop = wq_count != 3'd0 && state != DRAIN && state != FINISHED && (!hist_wr_req || hist_wr_gnt)
-                  && !pending(wq_slot, pending_slot, pending_words);
+  assign wq_pop = wq_count != 3'd0 && state != DRAIN && state != FINISHED && (!hist_wr_req || hist_wr_gnt);
+
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       wq_count <= '0;
       hist_wr_req <= 1'b0;
       written_words <= '0;
+      claimed_words <= '0;
     end else begin
       wq_count <= wq_count + {2'b00, wq_push} - {2'b00, wq_pop};
+      if (wq_pop)
+        claimed_words <= claimed_words + 11'd1;
       if (hist_wr_req && hist_wr_gnt) begin
         hist_wr_req <= 1'b0;
         written_words <= written_words + 11'd1;
@@ -936,10 +987,10 @@ module zdec_exec (
       hist_wr_addr <= wq_slot;
       hist_wr_wdata <= wq_data[0];
     end
-    for (int i = 0; i < 4; i++) begin
-      if (wq_pop && i + 1 < 4 && i + 1 < int'(wq_count)) begin
-        wq_word[i] <= wq_word[(i + 1) % 4];
-        wq_data[i] <= wq_data[(i + 1) % 4];
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      if (wq_pop && i + 1 < WQ_DEPTH && i + 1 < int'(wq_count)) begin
+        wq_word[i] <= wq_word[(i + 1) % WQ_DEPTH];
+        wq_data[i] <= wq_data[(i + 1) % WQ_DEPTH];
       end else if (wq_push && i == int'(wq_count) - int'(wq_pop)) begin
         wq_word[i] <= wq_push_word;
         wq_data[i] <= wq_push_data;

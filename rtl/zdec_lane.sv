@@ -139,9 +139,9 @@ module zdec_lane
   localparam int HIST_LIT = 1;
   localparam int HIST_SEQ = 2;
   localparam int HIST_RECEIVER = 3;
-  localparam int HIST_EXEC_WRITE = 4;
-  localparam int HIST_EXEC_READ = 5;
-  localparam int HIST_EXEC_READ_SECOND = 6;
+  localparam int HIST_EXEC_READ = 4;
+  localparam int HIST_EXEC_READ_SECOND = 5;
+  localparam int HIST_EXEC_WRITE = 6;
   localparam int HIST_SENDER = 7;
   localparam int HIST_OUTPUT = 8;
 
@@ -348,6 +348,8 @@ module zdec_lane
   logic        seq_hdr_done;
   logic        seq_error;
   logic        seq_oversized;
+  logic        seq_lengths_known;
+  logic [16:0] seq_match_total;
   logic        seq_valid;
   logic        seq_ready;
   logic [15:0] seq_ll;
@@ -375,6 +377,7 @@ module zdec_lane
   logic        exec_seq_ready;
   logic [13:0] exec_size;
   logic [10:0] exec_words;
+  logic [10:0] exec_claimed;
   logic [13:0] exec_rep_1;
   logic [13:0] exec_rep_2;
   logic [13:0] exec_rep_3;
@@ -397,8 +400,11 @@ module zdec_lane
   logic [9:0]  pending_slot;
   logic [10:0] pending_words;
   logic        window_allowed;
+  logic [10:0] window_floor;
 
   logic        send_state_sent;
+  logic        size_known;
+  logic [17:0] size_early;
   logic        send_done;
   logic        exporting;
 
@@ -525,6 +531,9 @@ module zdec_lane
       default: window_allowed = 1'b0;
     endcase
   end
+
+  // Tail words above the compressed block can be taken while the decoders still read the block.
+  assign window_floor = unit_kind == UNIT_COMPRESSED ? unit_words : 11'd1024;
 
   assign exec_base = unit_first ? 13'd0 : recv_base;
   assign exec_history = unit_first ? 14'd0 : recv_history;
@@ -655,6 +664,8 @@ module zdec_lane
     .hdr_done        (seq_hdr_done),
     .seq_error       (seq_error),
     .seq_oversized   (seq_oversized),
+    .lengths_known   (seq_lengths_known),
+    .match_total     (seq_match_total),
     .seq_valid       (seq_valid),
     .seq_ready       (seq_ready),
     .seq_ll          (seq_ll),
@@ -771,6 +782,7 @@ module zdec_lane
     .error           (exec_error),
     .out_size        (exec_size),
     .written_words   (exec_words),
+    .claimed_words   (exec_claimed),
     .rep_out_1       (exec_rep_1),
     .rep_out_2       (exec_rep_2),
     .rep_out_3       (exec_rep_3)
@@ -789,8 +801,10 @@ module zdec_lane
     .last                (unit_last),
     .discard             (unit_error),
     .window_allowed      (window_allowed),
+    .window_floor        (window_floor),
     .lit_started         (lit_started),
     .seq_started         (seq_started),
+    .claimed_words       (exec_claimed),
     .ring_valid          (ring_valid),
     .ring_ready          (ring_ready),
     .ring_data           (ring_data),
@@ -829,6 +843,23 @@ module zdec_lane
   );
 
   // RING SENDER
+  always_comb begin
+    size_known = 1'b0;
+    size_early = {4'd0, unit_bytes};
+    case (unit_kind)
+      UNIT_COMPRESSED: begin
+        size_known = lit_done_seen && !lit_error && !lit_oversized && seq_age == 2'd3 && seq_lengths_known;
+        size_early = {4'd0, lit_size} + {1'b0, seq_match_total};
+      end
+      UNIT_RAW: size_known = 1'b1;
+      UNIT_RLE: begin
+        size_known = 1'b1;
+        size_early = {4'd0, unit_rle_size};
+      end
+      default: size_known = 1'b0;
+    endcase
+  end
+
   assign hist_we[HIST_SENDER] = 1'b0;
   assign hist_wdata[HIST_SENDER] = '0;
 
@@ -857,6 +888,9 @@ module zdec_lane
     .kept_total         (recv_kept_total),
     .exec_started       (exec_started),
     .exec_done          (exec_done),
+    .window_known       (unit_first || recv_info_valid),
+    .size_known         (size_known),
+    .size_early         (size_early),
     .base               (exec_base),
     .history            (exec_history),
     .out_size           (exec_size),
@@ -864,6 +898,8 @@ module zdec_lane
     .rep_1              (exec_rep_1),
     .rep_2              (exec_rep_2),
     .rep_3              (exec_rep_3),
+    .exec_write         (hist_req[HIST_EXEC_WRITE] && hist_gnt[HIST_EXEC_WRITE]),
+    .exec_write_data    (hist_wdata[HIST_EXEC_WRITE]),
     .pending_slot       (pending_slot),
     .pending_words      (pending_words),
     .hist_req           (hist_req[HIST_SENDER]),

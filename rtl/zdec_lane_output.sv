@@ -88,7 +88,14 @@ module zdec_lane_output (
     .take_bytes       (beat_bytes),
     .take_finish      (1'b0),
     .load_offset      (start),
-    .new_offset       (base[2:0])
+    .new_offset       (base[2:0]),
+    .view_after_take  (1'b0),
+    .view_take_bytes  (4'd0),
+    .view_offset      (3'd0),
+    .view_bytes       (),
+    .view_available   (),
+    .take_view        (1'b0),
+    .take_view_bytes  (4'd0)
   );
 
   // BEATS

@@ -35,6 +35,9 @@ module zdec_ring_sender
   // EXECUTOR
   input  logic        exec_started,
   input  logic        exec_done,
+  input  logic        window_known,       // base and history of the unit are known
+  input  logic        size_known,         // output size known before the executor ends
+  input  logic [17:0] size_early,
   input  logic [12:0] base,
   input  logic [13:0] history,
   input  logic [13:0] out_size,
@@ -42,6 +45,8 @@ module zdec_ring_sender
   input  logic [13:0] rep_1,
   input  logic [13:0] rep_2,
   input  logic [13:0] rep_3,
+  input  logic        exec_write,         // an executor write is granted
+  input  logic [63:0] exec_write_data,
 
   // OWN WINDOW WORDS STILL TO ARRIVE
   input  logic [9:0]  pending_slot,
@@ -65,7 +70,7 @@ module zdec_ring_sender
   output logic        done
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     HUFFMAN_WAIT,
     HUFFMAN_HEAD,
@@ -75,6 +80,8 @@ module zdec_ring_sender
     FSE_DATA,
     STATE_FORWARD,
     TAIL_START,
+    EARLY_INFO,
+    EARLY_B,
     TAIL_A,
     OFFSETS,
     INFO,
@@ -100,8 +107,10 @@ module zdec_ring_sender
   logic [2:0]  reads_in_flight;
   logic        queue_room;
   logic        buffer_ready;
+  logic        snoop_take;
+  logic [63:0] snoop_data;
 
-  assign queue_room = queue_count + reads_in_flight < 3'd4;
+  assign queue_room = queue_count + reads_in_flight + {2'b00, snoop_take} < 3'd4;
   assign queue_pop = queue_count != 3'd0 && buffer_ready;
 
   always_ff @(posedge clk) begin
@@ -134,6 +143,13 @@ module zdec_ring_sender
   );
 
   // WORD COUNTS
+  // A unit that knows its base, history and output size by the time its executor starts sends the window
+  // description first, then the older window in address order, its own output and the offsets last, so the
+  // next lane has the whole window when it starts. Otherwise the older window follows the offsets and the
+  // description, newest word first.
+  logic        early;
+  logic        go_early;
+  logic [13:0] size;
   logic [10:0] a_total;
   logic [13:0] history_sum;
   logic        window_full;
@@ -142,9 +158,11 @@ module zdec_ring_sender
   logic [4:0]  huf_words;
   logic [1:0]  fse_tables;
 
-  assign a_total = 11'(({11'd0, base[2:0]} + {1'b0, out_size} + 14'd7) >> 3);
-  assign history_sum = 14'(({1'b0, history} + {1'b0, out_size}));
-  assign window_full = {1'b0, history} + {1'b0, out_size} >= 15'd8192;
+  assign go_early = window_known && size_known && size_early <= 18'd8192 && !unit_error;
+  assign size = early ? size_early[13:0] : out_size;
+  assign a_total = 11'(({11'd0, base[2:0]} + {1'b0, size} + 14'd7) >> 3);
+  assign history_sum = 14'(({1'b0, history} + {1'b0, size}));
+  assign window_full = {1'b0, history} + {1'b0, size} >= 15'd8192;
   assign b_start = window_full ? base[12:3] + a_total[9:0] : 10'd0;
   assign b_count = window_full ? ((a_total >= 11'd1024) ? 11'd0 : 11'd1024 - a_total) : {1'b0, base[12:3]};
   assign huf_words = huf_state_valid ? 5'((huf_exp_count + 9'd15) >> 4) : 5'd0;
@@ -192,18 +210,41 @@ module zdec_ring_sender
           read_slot = read_index[9:0];
           read_issue = read_index < {4'd0, kept_words};
         end
+        EARLY_B: begin
+          read_slot = b_start + read_index[9:0];
+          read_issue = read_index < b_count && !pending(read_slot, pending_slot, pending_words);
+        end
         TAIL_A: begin
           read_slot = base[12:3] + read_index[9:0];
           read_issue = read_index < written_words;
         end
         TAIL_B: begin
-          read_slot = b_start + read_index[9:0];
+          read_slot = 10'(b_start + b_count[9:0] - 10'd1 - read_index[9:0]);
           read_issue = read_index < b_count && !pending(read_slot, pending_slot, pending_words);
         end
         default: begin
         end
       endcase
     end
+  end
+
+  // A part A word is taken from the executor's write port when it is the next to send, so that part A does not
+  // wait for free bank cycles behind the executor. Words that fall behind are read back from the ring.
+  logic snoop_hit;
+
+  assign snoop_hit = state == TAIL_A && !unit_error && exec_write && read_index == written_words
+                     && reads_in_flight == 3'd0 && !hist_req && queue_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      snoop_take <= 1'b0;
+    else
+      snoop_take <= snoop_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_hit)
+      snoop_data <= exec_write_data;
   end
 
   logic [6:0] returned_index;
@@ -240,6 +281,9 @@ module zdec_ring_sender
         queue_push_data = {RING_FSE_HEAD, hist_rdata};
       else
         queue_push_data = {RING_STATE_DATA, hist_rdata};
+    end else if (snoop_take) begin
+      queue_push = 1'b1;
+      queue_push_data = {RING_TAIL, snoop_data};
     end else if (reads_in_flight == 3'd0 && !hist_req && queue_room) begin
       case (state)
         HUFFMAN_HEAD: begin
@@ -265,8 +309,13 @@ module zdec_ring_sender
           queue_push_data = {RING_STATE_DATA, fse_exp_data, pack[63:16]};
         end
         TAIL_START: begin
-          queue_push = exec_started;
+          queue_push = exec_started && !go_early;
           queue_push_data = {RING_TAIL_START, 54'd0, base[12:3]};
+        end
+        EARLY_INFO: begin
+          queue_push = 1'b1;
+          queue_push_data = {RING_INFO, 1'b1, 15'd0, 11'(b_count + a_total), b_start,
+                             window_full ? 14'd8192 : history_sum, 13'(base + 13'(size))};
         end
         OFFSETS: begin
           queue_push = 1'b1;
@@ -300,11 +349,12 @@ module zdec_ring_sender
       table_number <= '0;
       state_sent <= 1'b0;
       returned_index <= '0;
+      early <= 1'b0;
     end else begin
       item_issue <= 1'b0;
       item_capture <= item_issue;
       capture_index <= issue_index;
-      if (read_issue)
+      if (read_issue || snoop_hit)
         read_index <= read_index + 11'd1;
       if (hist_rvalid)
         returned_index <= returned_index + 7'd1;
@@ -416,22 +466,39 @@ module zdec_ring_sender
 
         TAIL_START: begin
           read_index <= '0;
-          if (unit_error)
+          if (unit_error) begin
             state <= KILL;
-          else if (exec_started && queue_push)
+          end else if (go_early) begin
+            early <= 1'b1;
+            state <= EARLY_INFO;
+          end else if (exec_started && queue_push) begin
             state <= TAIL_A;
+          end
         end
-        TAIL_A: begin
+        EARLY_INFO: begin
+          if (queue_push)
+            state <= EARLY_B;
+        end
+        EARLY_B: begin
           if (unit_error) begin
             if (reads_in_flight == 3'd0 && !hist_req)
               state <= KILL;
-          end else if (exec_done && read_index == a_total && reads_in_flight == 3'd0 && !hist_req) begin
+          end else if (read_index == b_count && reads_in_flight == 3'd0 && !hist_req) begin
+            read_index <= '0;
+            state <= TAIL_A;
+          end
+        end
+        TAIL_A: begin
+          if (unit_error) begin
+            if (reads_in_flight == 3'd0 && !hist_req && !snoop_take)
+              state <= KILL;
+          end else if (exec_done && read_index == a_total && reads_in_flight == 3'd0 && !hist_req && !snoop_take) begin
             state <= OFFSETS;
           end
         end
         OFFSETS: begin
           if (queue_push)
-            state <= INFO;
+            state <= early ? FINISHED : INFO;
         end
         INFO: begin
           if (queue_push) begin

@@ -16,6 +16,8 @@ module zdec_seq_decoder (
   output logic        hdr_done,
   output logic        seq_error,
   output logic        seq_oversized,
+  output logic        lengths_known,      // every record decoded, match lengths summed
+  output logic [16:0] match_total,        // saturates at 0x1FFFF
 
   // DECODED SEQUENCES
   output logic        seq_valid,
@@ -181,6 +183,10 @@ module zdec_seq_decoder (
   logic [63:0]  record_data;
   logic         record_overflow;
   logic         record_take;
+
+  // MATCH LENGTH SUM
+  logic [16:0]  records_decoded;
+  logic [17:0]  match_sum;
 
   // RECORD QUEUE
   logic [9:0]   queue_base;
@@ -631,6 +637,22 @@ module zdec_seq_decoder (
       if (queue_pop)
         queue_read <= (queue_read + 11'd1 == queue_capacity) ? 11'd0 : queue_read + 11'd1;
       queue_count <= queue_count + {10'd0, queue_push} - {10'd0, queue_pop};
+    end
+  end
+
+  // MATCH LENGTH SUM
+  // The sum gives the unit's output size before the executor runs, so that the ring sender can describe the
+  // window early.
+  assign match_sum = {1'b0, match_total} + {2'b00, record_data[31:16]};
+  assign lengths_known = parsed && !seq_error && !seq_oversized && records_decoded == count_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (start && state == S_IDLE)) begin
+      records_decoded <= '0;
+      match_total <= '0;
+    end else if (record_take) begin
+      records_decoded <= records_decoded + 17'd1;
+      match_total <= match_sum[17] ? 17'h1FFFF : match_sum[16:0];
     end
   end
 

@@ -57,7 +57,7 @@ Any error ends the unit as an error unit: an abort unit, a kill, ``lit_error``, 
 Ring messages
 ^^^^^^^^^^^^^
 
-A unit that is neither the last of its frame nor a pass-through or abort unit sends a handoff. Its beats are given below in the order in which they are sent. A kill can take the place of any part that has not been sent yet, up to the info message, and nothing follows it.
+A unit that is neither the last of its frame nor a pass-through or abort unit sends a handoff. Its beats are listed below. A kill can take the place of any part that has not been sent yet, and nothing follows it.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ A unit that is neither the last of its frame nor a pass-through or abort unit se
      - bits 2:0 FSE descriptions valid (literal length, offset, match length)
    * - 2
      - tail start
-     - bits 9:0 history word address of the first tail beat, ``floor(b / 8)``
+     - bits 9:0 history word address of the first tail beat, ``floor(b / 8)`` (late order only)
    * - 3
      - tail word
      - one history word
@@ -90,19 +90,27 @@ A unit that is neither the last of its frame nor a pass-through or abort unit se
      - kill
      - none
 
-The info beat holds ``b'`` in bits 12:0, ``h'`` in bits 26:13, the first word address of the remaining tail in bits 36:27 and the number of its words in bits 47:37.
+The info beat holds ``b'`` in bits 12:0, ``h'`` in bits 26:13, the first word address of the tail words that follow it in bits 36:27, the number of those words in bits 47:37 and the order in bit 63 (1 for the early order below).
 
-The entropy state goes first, because the next unit may need it in phase 2. Its Huffman part is sent as soon as the literals decoder says its state is ready, and its FSE part when the sequences decoder does. The sequences decoder only starts once the literals are decoded, so a single message would make every treeless block wait for the whole literal decoding of its predecessor. The tail follows in two parts. Part A is the sender's own output, from word ``floor(b / 8)`` up to the last output word, sent as each word is written. Part B is the inherited history that the output has not overwritten. It is sent after the info beat, in address order from the word after part A, and has ``1024 - |A|`` words when ``h + n >= 8192`` and ``floor(b / 8)`` words (addresses 0 up) otherwise. Every tail word goes to the same address in the receiver.
+The entropy state goes first, because the next unit may need it in phase 2. Its Huffman part is sent as soon as the literals decoder says its state is ready, and its FSE part when the sequences decoder does. The sequences decoder only starts once the literals are decoded, so a single message would make every treeless block wait for the whole literal decoding of its predecessor.
+
+The window follows in two parts. Part A is the sender's own output, from word ``floor(b / 8)`` up to the last output word. Part B is the inherited history that the output does not overwrite. It has ``1024 - |A|`` words from the word after part A when ``h + n >= 8192``, and ``floor(b / 8)`` words from address 0 otherwise. Every tail word goes to the same address in the receiver. The parts go in one of two orders.
+
+- Early order, used when the sender knows ``b``, ``h`` and its output size ``n`` after its entropy state and before its executor has started, or in the cycle it starts: info beat, part B in address order, part A, offsets. The size comes from the sequences decoder, which sums the match lengths of all records (``n = lit_size`` plus that sum), and a raw or RLE unit knows it at once. The info beat then counts the words of both parts, which arrive as one range of addresses, and the next lane has the whole window when the offsets let its executor start.
+- Late order, used otherwise: tail start, part A, offsets, info beat, part B from its newest word down to its oldest. Part A is cut through as the executor writes it, and part B streams while the next executor already runs.
+
+In both orders part A is taken from the executor's write port when the sender has caught up with it, and read back from the history ring otherwise. A sender that was held up by the next lane catches up by reading at up to one word a cycle.
 
 The receiver takes beats under these rules.
 
 - Nothing is taken before the unit's phase 1 has ended. A first unit and a pass-through unit take nothing.
 - State data of a compressed unit goes to the decoders' import ports, one weight or one entry a cycle, Huffman weights after the literals decoder has started and FSE entries after the sequences decoder has started. The import is closed with ``huf_imp_done`` and ``fse_imp_done``. A first or killed unit closes both imports with no valid description, so a decoder never waits for one.
 - A raw or RLE unit that is not last keeps both headers and the state data in history words 0 and up, in the order received, and sends them on from there as they arrive. It takes no tail word until it has sent them, because the tail uses the same words.
-- A compressed unit takes tail words only when both decoders have released the history ring.
+- A compressed unit takes a tail word at once when its address is at or above the words of its own compressed block, and any other tail word only when both decoders have released the history ring.
+- In the late order a part B word whose address the executor has already claimed for its own output (handed to its write port) is dropped, because newer output is there or on its way. The receiver comes before the executor's writes at the banks, so a word that is taken before the executor claims its address is still written first.
 - An abort, killed or corrupt unit takes and drops everything up to the end of the handoff.
 
-A raw unit waits for the next lane to take its unit before it takes its own window. The ring therefore needs at least three lanes. With two, the lane that sends the window would itself have to take the state first, and both would wait.
+A raw or RLE unit waits for the next lane to take its unit before it takes its own window. The ring therefore needs at least three lanes. With two, the lane that sends the window would itself have to take the state first, and both would wait.
 
 Executor
 ^^^^^^^^
@@ -121,22 +129,22 @@ The executor forms the unit's output in a 16-byte staging register and writes on
    * - front end C
      - checks the sequence and queues a copy command (eight entries), and a read command for a match whose offset is above 16
    * - readers
-     - the literal reader streams the literal buffer from word 0 into a queue of four words, and the match reader reads the source words of each queued match once, two a cycle, into a queue of eight words
+     - the literal reader streams the literal buffer from word 0 into a queue of four words, and the match reader reads the source words of each queued match once, two a cycle, into a queue of twelve words
    * - copy engine
-     - copies up to 8 bytes a cycle into the staging register and queues each completed word for the history ring (four entries)
+     - copies up to 8 bytes a cycle into the staging register and queues each completed word for the history ring (six entries)
 
 A sequence is corrupt, and the unit with it, when its offset is 0 or above 8,192, when it reaches before the frame start (offset above ``h`` plus the output before the match), when the unit grows beyond 8,192 bytes, or when the literals run out. The lane is not told the frame's window size, so an offset between the window size and 8,192 is not caught here.
 
-A copy cycle takes its bytes from the phase in progress and, when that phase ends inside the cycle, from the next one as well. A literal run can be followed by its own match when the match is read from the ring, and a match can be followed by the literals of the next command. A literal run takes the literal stream or the RLE byte. A match with an offset ``o`` of 1 to 16 takes its bytes from a register of the last 16 output bytes, byte ``i`` of the cycle being recent byte ``16 - o + (i mod o)``, so a short repeat gives 8 bytes a cycle. Such a match always starts a cycle of its own, because its pattern may include the literals just before it. A longer match takes the match stream.
+A copy cycle takes its bytes from the phase in progress and, when that phase ends inside the cycle, from the next one as well. A literal run can be followed by its own match when the match is read from the ring. A match can be followed by the literals of the next command, or by the next command's match when that command has no literals, its match is read from the ring and it goes on past the cycle. The match queue shows the bytes of that next match behind the one that ends. A literal run takes the literal stream or the RLE byte. A match with an offset ``o`` of 1 to 16 takes its bytes from a register of the last 16 output bytes, byte ``i`` of the cycle being recent byte ``16 - o + (i mod o)``, so a short repeat gives 8 bytes a cycle. Such a match always starts a cycle of its own, because its pattern may include the literals just before it. A longer match takes the match stream.
 
-The match reader has two history ring ports, and the two words of a pair lie in adjacent banks. Their grants can come in either order, so every word carries one of eight tags and the words enter the match stream in tag order. A source word among the last eight output words is taken from a register copy of them instead of the ring. Older output words have left the write queue and are in the ring, so a match never waits for its own output to be written, only for it to be formed.
+The match reader has two history ring ports. The second port reads the word after the first one, or the first word of the next match when the first port reads the last word of a match and the next match has two words or more in another bank. The grants can come in either order, so every word carries one of eight tags and the words enter the match stream in tag order. A source word among the last eight output words is taken from a register copy of them instead of the ring. At most seven output words are unwritten (six in the write queue and one at the write port), so older output words are in the ring, and a match never waits for its own output to be written, only for it to be formed.
 
-Two waits keep the history consistent while the window is still arriving. A read of an inherited word waits until that word has arrived, and a read of an output word waits until it has been formed. An output word is written only when the tail word for its address has arrived, so no late window word lands on newer output. The tail words still to come form one range of addresses, given by the receiver as its next address and the number of words left.
+Two waits keep the history consistent while the window is still arriving. A read of an inherited word waits until that word has arrived, and a read of an output word waits until it has been formed. Output words are not held back for the window. Instead the receiver drops a late window word whose address the executor has claimed, as described under Ring messages. The tail words still to come form one range of addresses, given by the receiver as its first address and the number of words left.
 
 Arbitration
 ^^^^^^^^^^^
 
-Each bank serves one request a cycle. Requests for one bank are granted in the fixed order below, and a client holds its request until it is granted. The ring sender comes before the output port because the next lane of a long frame waits for the tail, while a unit that the merge has not yet reached can wait.
+Each bank serves one request a cycle. Requests for one bank are granted in the fixed order below, and a client holds its request until it is granted. The executor's reads come before its writes, because a read that waits stalls the copy at once while the write queue can absorb a few cycles. While a write waits at its port with two or more words in the write queue, the match reader issues no read to the bank of that write, so that the write gets its bank in the next cycle. The ring sender comes before the output port because the next lane of a long frame waits for the tail, while a unit that the merge has not yet reached can wait.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +165,13 @@ Each bank serves one request a cycle. Requests for one bank are granted in the f
      - ring receiver
      - executor literal reads
    * - 5
-     - executor writes
-     -
-   * - 6
      - executor reads, first port
      -
-   * - 7
+   * - 6
      - executor reads, second port
+     -
+   * - 7
+     - executor writes
      -
    * - 8
      - ring sender
@@ -194,7 +202,7 @@ The synchronized core reset is registered once more in the lane, and every regis
 Verification
 ^^^^^^^^^^^^
 
-The lane testbench joins three lanes in a ring, feeds them units in ring order with random gaps on the block port and random back-pressure at the output, and checks every unit's bytes and error flag. Its generator cuts frames written by libzstd (through the Python ``zstandard`` package, 8 KiB windows) into units and writes the expected output of each. The cases are listed below, and each was run with three seeds in Verilator and once in the four-state simulator. A run that changes one expected byte fails.
+The lane testbench joins three lanes in a ring, feeds them units in ring order with random gaps on the block port and random back-pressure at the output, and checks every unit's bytes and error flag. Its generator cuts frames written by libzstd (through the Python ``zstandard`` package, 8 KiB windows) into units and writes the expected output of each. The cases are listed below, and each was run with three seeds and once without gaps in Verilator, and once in the four-state simulator. A run that changes one expected byte fails.
 
 .. list-table::
    :header-rows: 1
@@ -218,41 +226,160 @@ The lane testbench joins three lanes in a ring, feeds them units in ring order w
      - seven units on every lane
      - 21
    * - abort
-     - abort units after two blocks, as a first unit and after a compressed block, and a frame whose first block reaches before the frame start, so that its later units are killed
-     - 12
+     - abort units after two blocks, as a first unit and after a compressed block, a frame whose first block reaches before the frame start, so that its later units are killed, and a block whose last matches reach 12 KiB back behind a slow first block, so that its unit sends the early info beat before the executor finds the offset and the next unit is killed after it
+     - 15
 
-We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text at level 3 took 62,169 cycles on three lanes (4.2 bytes a cycle), and 40 single-block frames of 8 KiB took 64,065 cycles (5.1 bytes a cycle). The executor itself gave these figures on lane 0.
+Throughput
+^^^^^^^^^^
+
+We measured where the lanes spend their time with a copy of the top-level testbench that reads the lane state every cycle, on the runs ``long_frame`` (one frame of 128 blocks of 8 KiB) and ``workload`` (frames of 1 to 32 blocks of 1 to 8 KiB). A long frame is a chain, because every block needs the whole window and the offsets of the block before it, so one executor runs at a time and its rate is the frame's rate. The table gives one 8 KiB block of ``long_frame`` in steady state, from the start of its executor to the start of the next one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Workload
-     - Sequences
-     - Cycles running
-     - Bytes a cycle running
-     - Cycles a sequence copying
-     - Waiting for match words
-     - Waiting for records
-   * - 256 KiB frame
-     - 7,210
-     - 16,192
-     - 5.6
-     - 1.93
-     - 11%
-     - 3%
-   * - single-block frames
-     - 9,164
-     - 26,711
-     - 4.3
-     - 1.92
-     - 11%
-     - 23%
+   * - Cycles a block
+     - Before
+     - After
+   * - copy cycles
+     - 1,173
+     - 1,088
+   * - waiting for match words
+     - 79
+     - 13
+   * - write queue full
+     - 0
+     - 28
+   * - start, flush and front end
+     - 13
+     - 16
+   * - handoff, executor done to next executor start
+     - 95
+     - 8
+   * - total (8,192 bytes)
+     - 1,360
+     - 1,152
 
-The sequences decoder gives at most one sequence every two cycles, which bounds this text (12.5 bytes a sequence) at 6.25 bytes a cycle. Between two blocks of a long frame the next executor waits about 100 cycles, mostly for tail words that the next lane could not take while its decoders still read its compressed block from the same addresses.
+The next table gives the share of all lane cycles (six lanes) in each state. Phase 3 is the wait for the predecessor's handoff, and the last three rows come after the executor has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane state
+     - long_frame before
+     - long_frame after
+     - workload before
+     - workload after
+   * - no unit
+     - 2.5%
+     - 2.7%
+     - 2.0%
+     - 2.1%
+   * - phase 1
+     - 2.1%
+     - 2.5%
+     - 2.0%
+     - 2.3%
+   * - phase 2, decoders
+     - 22.5%
+     - 26.4%
+     - 26.2%
+     - 30.4%
+   * - phase 3, waiting for the handoff
+     - 51.3%
+     - 52.0%
+     - 40.9%
+     - 36.4%
+   * - phase 4, copying
+     - 14.0%
+     - 15.2%
+     - 12.9%
+     - 13.9%
+   * - phase 4, waiting for match or window words
+     - 0.9%
+     - 0.2%
+     - 2.7%
+     - 0.4%
+   * - phase 4, write queue, records and other waits
+     - 0.1%
+     - 0.6%
+     - 0.7%
+     - 1.1%
+   * - merge not taking the output
+     - 0.0%
+     - 0.0%
+     - 2.7%
+     - 4.5%
+   * - ring sender still sending
+     - 1.1%
+     - 0.1%
+     - 3.4%
+     - 1.2%
+   * - output port still reading back
+     - 5.3%
+     - 0.2%
+     - 6.5%
+     - 7.5%
+
+The sequences decoder was not the limit. On long frames every record of a block is decoded and queued before its executor starts. The executor waits for records mainly in the first unit of a frame, whose tables are built while it already runs (0.5% of the lane cycles in the workload). The causes, largest first, were these.
+
+- Part A was read back from the history ring at the lowest priority but one, so the sender fell about 90 words behind the executor on every 8 KiB block. The next executor then waited for the offsets until part A had been sent. The sender now takes part A from the executor's write port.
+- The match reader stalled whenever one of its two reads met the executor's write at a bank, and read one match a cycle. Its reads now come before the writes, with the hold-back rule of the arbitration, its queue has twelve words, and its second port can start the next match.
+- A match followed by the next command's match started a new cycle, which cost about 60 copy cycles a block. The next match from the ring now fills the rest of the cycle.
+- With blocks below 8 KiB, part B came after the offsets, and the next executor waited for the older window words that its matches read. In the late order part B now comes newest word first and output writes no longer wait for it, and a unit that knows its size early sends the whole window before its offsets.
+
+Each step was run on the whole top-level testbench, and every run that passed before still passed. The figures are ``long_frame_bytes_per_cycle`` and ``checker_bytes_per_cycle`` of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - long_frame
+     - workload
+   * - none
+     - 5.965
+     - 5.488
+   * - part A from the write port
+     - 6.366
+     - 5.763
+   * - executor reads before its writes
+     - 6.502
+     - 5.836
+   * - read held back from the bank of a waiting write
+     - 6.561
+     - 5.885
+   * - part B newest first, late window words dropped
+     - 6.561
+     - 6.058
+   * - tail words above the compressed block taken in phase 2
+     - 6.561
+     - 6.064
+   * - next match from the ring in the same cycle
+     - 6.672
+     - 6.111
+   * - match queue of twelve words
+     - 6.824
+     - 6.201
+   * - hold-back from two queued writes instead of three
+     - 6.892
+     - 6.238
+   * - second port starts the next match
+     - 6.951
+     - 6.279
+   * - write queue of six words
+     - 7.046
+     - 6.323
+   * - early order of the handoff
+     - 7.052
+     - 6.393
+
+The goal of 7.9 bytes a cycle is not reached. A block of 8 KiB still takes 1,152 cycles where 1,037 are allowed, and most of the difference is copy cycles that end a segment early. The largest group is a match, then the next command's literals, then its match, which needs three segments in one cycle. We built that third segment, and it gave 0.4% more, but synthesis then missed the clock by 39 ps on the path from the copy lengths to the staging register, so it was taken out. The workload also loses time in frames of small blocks, whose lanes get their next block late (the merge takes a finished unit only in order) and then spend 2,600 to 3,500 cycles in phase 2 on a 2 KiB block. Starting the sequences decoder as soon as the literals header is known would remove much of that, but the literals decoder gives no signal for it yet.
+
+Synthesis of the lane alone on the SS library at 1,176 ps gives 76,295 cells, 15,049 of them registers (72,790 and 14,522 before), and the layout estimate meets every path between registers, with 3.9 ps to spare on the worst. The tool then reports the clock missed by 59 ps on the paths from the performance counters to their output ports, which the lane before these changes shows in the same way under the present constraints. These figures rest on the typical-only SRAM view and are estimates.
 
 What is not built
 ^^^^^^^^^^^^^^^^^
 
 - A block with ``lit_oversized`` is reported as corrupt instead of being decoded in phase 4.
 - The output port reads every word back from the history ring, a few cycles after it is written, instead of taking it from the executor's write port.
+- A copy cycle takes at most two segments.
 - Offsets are checked against 8,192 bytes, not against the frame's own window size.

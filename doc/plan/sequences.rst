@@ -95,6 +95,8 @@ A record is one 64-bit word in the queue and on the output.
 
 ``seq_last`` marks the record numbered ``seq_count - 1``. A length that does not fit 16 bits makes the section corrupt.
 
+The decoder also adds up the match lengths of the records it has decoded in ``match_total`` (17 bits, held at 0x1FFFF once it gets there) and raises ``lengths_known`` when every record is decoded, the section is neither corrupt nor oversized, and the header is parsed. The lane adds ``lit_size`` to get the unit's output size before the executor runs, so that the ring sender can describe the window early. Both hold until the next ``start``.
+
 Entropy state
 -------------
 
@@ -145,7 +147,7 @@ Bits left over are found only at the last sequence, so records can precede ``seq
 Results
 -------
 
-The unit testbench (``tb/unit/seq_tb.sv`` with cases written by ``tb/unit/seq_cases.py``) runs 42 sections against a Python model of the format, with random grants on both memory ports and random ``seq_ready``. It checks every record, ``seq_last``, the flags, the exported descriptions, writes below ``lit_base`` and ``busy`` after ``done``.
+The unit testbench (``tb/unit/seq_tb.sv`` with cases written by ``tb/unit/seq_cases.py``) runs 42 sections against a Python model of the format, with random grants on both memory ports and random ``seq_ready``. It checks every record, ``seq_last``, the flags, the match length sum, the exported descriptions, writes below ``lit_base`` and ``busy`` after ``done``.
 
 .. list-table::
    :header-rows: 1

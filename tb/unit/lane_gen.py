@@ -243,8 +243,44 @@ def case_abort(rng):
         case.add(kinds[block_type], 0, int(index == len(blocks) - 1), frame, content,
                  size=size if block_type == 1 else 0, error=True)
     frame += 1
+
+    # a block whose last sequences reach 12 KiB back, behind a slow first block, so that its window
+    # description can be sent before the executor finds the offset above 8 KiB and the unit is killed
+    earlier = log_text(rng, 8192)
+    later = pattern_text(rng, 4096) + earlier[:1000]
+    parameters = zstandard.ZstdCompressionParameters.from_level(3, window_log=14, write_checksum=0)
+    compressor = zstandard.ZstdCompressor(compression_params=parameters).compressobj()
+    stream = compressor.compress(earlier) + compressor.flush(zstandard.COMPRESSOBJ_FLUSH_BLOCK)
+    stream += compressor.compress(later) + compressor.flush(zstandard.COMPRESSOBJ_FLUSH_FINISH)
+    pair = frame_blocks(stream)
+    assert [block[0] for block in pair] == [2, 2] and self_contained(pair[1][1])
+    case.add(KIND_COMPRESSED, 1, 0, frame, pair[0][1], expect=earlier)
+    case.add(KIND_COMPRESSED, 0, 0, frame, pair[1][1], error=True)
+    case.add(KIND_RLE, 0, 1, frame, b"\x42", size=100, error=True)
+    frame += 1
     add_zstd_frame(case, frame, log_text(rng, 9000), 1)
     return case
+
+
+def self_contained(block):
+    """Whether a compressed block has sequences and describes its own literal and sequence tables."""
+    literal_type = block[0] & 3
+    size_format = (block[0] >> 2) & 3
+    if literal_type == 3:
+        return False
+    if literal_type in (0, 1):
+        header = {0: 1, 2: 1, 1: 2, 3: 3}[size_format]
+        regenerated_size = int.from_bytes(block[:header], "little") >> (3 if header == 1 else 4)
+        section = header + (regenerated_size if literal_type == 0 else 1)
+    else:
+        header, width = {0: (3, 10), 1: (3, 10), 2: (4, 14), 3: (5, 18)}[size_format]
+        value = int.from_bytes(block[:header], "little")
+        section = header + ((value >> (4 + width)) & ((1 << width) - 1))
+    count = block[section]
+    if count == 0:
+        return False
+    modes = block[section + (1 if count < 128 else 2 if count < 255 else 3)]
+    return all((modes >> shift) & 3 != 3 for shift in (6, 4, 2))
 
 
 def case_chain(rng):

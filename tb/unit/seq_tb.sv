@@ -16,6 +16,8 @@ module seq_tb;
   logic        hdr_done;
   logic        seq_error;
   logic        seq_oversized;
+  logic        lengths_known;
+  logic [16:0] match_total;
   logic        seq_valid;
   logic        seq_ready = 1'b0;
   logic [15:0] seq_ll;
@@ -299,6 +301,20 @@ module seq_tb;
       fault($sformatf("%0d records, expected %0d", received, record_count));
     if (!hist_free)
       fault("hist_free low after done");
+
+    // MATCH LENGTH SUM
+    if (expect_error == 0 && expect_oversized == 0) begin
+      longint sum;
+      sum = 0;
+      for (int i = 0; i < record_count; i++)
+        sum += longint'(expect_ml[i]);
+      if (sum > 64'h1FFFF)
+        sum = 64'h1FFFF;
+      if (!lengths_known || longint'(match_total) != sum)
+        fault($sformatf("match length sum %0d known %0d, expected %0d", match_total, lengths_known, sum));
+    end else if (lengths_known) begin
+      fault("match length sum known for a corrupt or oversized section");
+    end
     if (model_faults != 0)
       fault("memory client fault");
 
