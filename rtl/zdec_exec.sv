@@ -55,6 +55,12 @@ module zdec_exec (
   input  logic        lb_rvalid,
   input  logic [63:0] lb_rdata,
 
+  // LITERALS DECODED IN PHASE 4
+  input  logic [10:0] lit_words_ready,    // literal words written so far
+  input  logic [9:0]  lit_region_base,
+  input  logic [9:0]  lit_region_mask,
+  output logic [10:0] lit_words_taken,
+
   // RESULT
   output logic        busy,
   output logic        running,
@@ -404,14 +410,18 @@ module zdec_exec (
 
   assign lit_word_total = 11'((lit_size + 14'd7) >> 3);
   assign lit_issue = (state == RUN || state == INIT) && !lit_rle && (!lb_req || lb_gnt)
-                     && lit_word_next < lit_word_total && lit_count + lit_in_flight < 4'(LIT_DEPTH);
+                     && lit_word_next < lit_word_total && lit_count + lit_in_flight < 4'(LIT_DEPTH)
+                     && lit_word_next < lit_words_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       lb_req <= 1'b0;
       lit_word_next <= '0;
       lit_in_flight <= '0;
+      lit_words_taken <= '0;
     end else begin
+      if (lb_rvalid)
+        lit_words_taken <= lit_words_taken + 11'd1;
       if (lb_req && lb_gnt)
         lb_req <= 1'b0;
       lit_in_flight <= lit_in_flight + {3'b000, lit_issue} - {3'b000, lb_rvalid};
@@ -424,7 +434,7 @@ module zdec_exec (
 
   always_ff @(posedge clk) begin
     if (lit_issue)
-      lb_addr <= lit_word_next[9:0];
+      lb_addr <= lit_region_base + (lit_word_next[9:0] & lit_region_mask);
   end
 
   // match and window reader

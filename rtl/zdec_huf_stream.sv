@@ -14,6 +14,7 @@ module zdec_huf_stream (
   input  logic [12:0] next_last_byte,
   input  logic [13:0] next_symbols,
   input  logic [13:0] next_out_base,
+  input  logic        cancel,             // stop at once, outstanding reads and the last word still complete
   output logic        busy,
   output logic        error,
 
@@ -290,7 +291,12 @@ module zdec_huf_stream (
         end
       end
 
-      if (finish) begin
+      if (cancel) begin
+        active <= 1'b0;
+        has_next <= 1'b0;
+        symbols_left <= 14'd0;
+        fetch_left <= 11'd0;
+      end else if (finish) begin
         error <= error | finish_error;
         if (!has_next) begin
           active <= 1'b0;

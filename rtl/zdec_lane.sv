@@ -324,6 +324,12 @@ module zdec_lane
   logic        lit_error;
   logic        lit_oversized;
   logic        lit_hist_free;
+  logic        lit_deferred;
+  logic [13:0] lit_seq_base;
+  logic [9:0]  lit_region_base;
+  logic [9:0]  lit_region_mask;
+  logic [10:0] lit_words_ready;
+  logic [10:0] lit_words_taken;
   logic        huf_state_ready;
   logic        huf_state_valid;
   logic [7:0]  huf_exp_addr;
@@ -606,6 +612,13 @@ module zdec_lane
     .lit_error       (lit_error),
     .lit_oversized   (lit_oversized),
     .hist_free       (lit_hist_free),
+    .cancel          (unit_error),
+    .lit_deferred    (lit_deferred),
+    .lit_seq_base    (lit_seq_base),
+    .lit_region_base (lit_region_base),
+    .lit_region_mask (lit_region_mask),
+    .lit_words_ready (lit_words_ready),
+    .lit_words_taken (lit_words_taken),
     .huf_state_ready (huf_state_ready),
     .huf_state_valid (huf_state_valid),
     .huf_exp_addr    (huf_exp_addr),
@@ -638,7 +651,7 @@ module zdec_lane
   // SEQUENCE SECTION DECODER
   logic [13:0] lit_base;
 
-  assign lit_base = lit_rle ? 14'd0 : ((lit_size + 14'd7) & ~14'd7);
+  assign lit_base = lit_deferred ? lit_seq_base : lit_rle ? 14'd0 : ((lit_size + 14'd7) & ~14'd7);
   assign seq_ready = exec_started ? exec_seq_ready : unit_error;
 
   zdec_seq_decoder u_seq_decoder (
@@ -693,6 +706,9 @@ module zdec_lane
   logic [13:0] exec_lit_size;
   logic        exec_lit_rle;
   logic [7:0]  exec_lit_rle_byte;
+  logic [10:0] exec_lit_ready;
+  logic [9:0]  exec_lit_base;
+  logic [9:0]  exec_lit_mask;
 
   always_comb begin
     case (unit_kind)
@@ -712,6 +728,16 @@ module zdec_lane
         exec_lit_rle_byte = lit_rle_byte;
       end
     endcase
+
+    // deferred literals come from a circular region as the literals decoder writes them
+    exec_lit_ready = 11'd1024;
+    exec_lit_base = 10'd0;
+    exec_lit_mask = 10'h3ff;
+    if (unit_kind == UNIT_COMPRESSED && lit_deferred) begin
+      exec_lit_ready = lit_words_ready;
+      exec_lit_base = lit_region_base;
+      exec_lit_mask = lit_region_mask;
+    end
   end
 
   assign hist_we[HIST_EXEC_WRITE] = 1'b1;
@@ -765,6 +791,10 @@ module zdec_lane
     .lb_gnt          (lb_gnt[LB_EXEC]),
     .lb_rvalid       (lb_rvalid[LB_EXEC]),
     .lb_rdata        (lb_rdata[LB_EXEC]),
+    .lit_words_ready (exec_lit_ready),
+    .lit_region_base (exec_lit_base),
+    .lit_region_mask (exec_lit_mask),
+    .lit_words_taken (lit_words_taken),
     .busy            (exec_busy),
     .running         (exec_running),
     .done            (exec_done),

@@ -17,6 +17,15 @@ module zdec_lit_decoder (
   output logic        lit_oversized,
   output logic        hist_free,
 
+  // DEFERRED LITERALS
+  input  logic        cancel,
+  output logic        lit_deferred,       // with done: the streams are kept and decoded from here on
+  output logic [13:0] lit_seq_base,       // first literal buffer byte left to the sequences section
+  output logic [9:0]  lit_region_base,
+  output logic [9:0]  lit_region_mask,
+  output logic [10:0] lit_words_ready,
+  input  logic [10:0] lit_words_taken,
+
   // HUFFMAN STATE
   output logic        huf_state_ready,
   output logic        huf_state_valid,
@@ -85,7 +94,16 @@ module zdec_lit_decoder (
     STREAMS,
     FLUSH,
     DRAIN,
-    FINISH
+    FINISH,
+    KEEP_PLAN,
+    KEEP_FIT,
+    KEEP_SIZE,
+    KEEP_COPY,
+    KEEP_WRITE,
+    DEFER_NEXT,
+    DEFER_STREAM,
+    DEFER_FLUSH,
+    DEFER_STOP
   } state_t;
 
   state_t state;
@@ -129,6 +147,14 @@ module zdec_lit_decoder (
   logic [13:0] b_next_base;
   logic        a_busy_before;
   logic        b_busy_before;
+
+  // KEPT STREAMS AND LITERAL REGION
+  logic        keep;                      // literals and sequences do not fit the literal buffer together
+  logic [9:0]  keep_first;
+  logic [9:0]  keep_last;
+  logic [10:0] bitstream_words;           // bound from the section start, the header is not parsed here
+  logic [12:0] keep_room;
+  logic [1:0]  streams_left;
 
   // BYTE READS THROUGH A ONE-WORD CACHE
 
@@ -183,7 +209,7 @@ module zdec_lit_decoder (
         take_cache = 1'b1;
       else if (raw_want)
         take_raw = 1'b1;
-      else if (a_rd_req && !(b_rd_req && prefer_b))
+      else if (a_rd_req && !lit_deferred && !(b_rd_req && prefer_b))
         take_a = 1'b1;
       else if (b_rd_req)
         take_b = 1'b1;
@@ -514,18 +540,19 @@ module zdec_lit_decoder (
     .last_byte  (a_last),
     .symbols    (a_symbols),
     .out_base   (a_base),
-    .next_valid      (a_next),
+    .next_valid      (a_next && !lit_deferred),
     .next_first_byte (a_next_first),
     .next_last_byte  (a_next_last),
     .next_symbols    (a_next_symbols),
     .next_out_base   (a_next_base),
+    .cancel     (state == DEFER_STOP),
     .busy       (a_busy),
     .error      (a_error),
     .rd_req     (a_rd_req),
     .rd_addr    (a_rd_addr),
-    .rd_take    (take_a),
-    .rd_valid   (hist_rvalid && read_tag == TAG_A),
-    .rd_data    (hist_rdata),
+    .rd_take    (lit_deferred ? kept_take : take_a),
+    .rd_valid   (lit_deferred ? lb_rvalid : (hist_rvalid && read_tag == TAG_A)),
+    .rd_data    (lit_deferred ? lb_rdata : hist_rdata),
     .slot       (!slot_b),
     .issue      (a_issue),
     .index      (a_index),
@@ -550,6 +577,7 @@ module zdec_lit_decoder (
     .next_last_byte  (b_next_last),
     .next_symbols    (b_next_symbols),
     .next_out_base   (b_next_base),
+    .cancel     (1'b0),
     .busy       (b_busy),
     .error      (b_error),
     .rd_req     (b_rd_req),
@@ -592,6 +620,11 @@ module zdec_lit_decoder (
                     && ({1'b0, raw_outstanding} + {1'b0, writer_queued} < 4'd5);
   assign raw_pair = (state == RAW_TAIL) ? {64'd0, raw_previous} : {hist_rdata, raw_previous};
 
+  // The kept streams reuse the raw copy, word for word to the same addresses.
+  logic        keeping;
+
+  assign keeping = (state == KEEP_COPY);
+
   // Each read holds a credit until its word is queued, so the writer always has room for it.
   always_comb begin
     raw_push = raw_formed || (state == RAW_TAIL);
@@ -613,23 +646,46 @@ module zdec_lit_decoder (
         raw_read_left <= raw_read_left - 11'd1;
       end
       raw_outstanding <= raw_outstanding + {2'd0, take_raw}
-                         - {2'd0, raw_formed || (raw_arrival && raw_arrived == 10'd0)};
-      raw_formed <= raw_arrival && raw_arrived != 10'd0;
-      raw_formed_addr <= raw_arrived - 10'd1;
-      raw_formed_data <= 64'(raw_pair >> {header_size, 3'd0});
+                         - {2'd0, raw_formed || (raw_arrival && raw_arrived == 10'd0 && !keeping)};
+      raw_formed <= raw_arrival && (raw_arrived != 10'd0 || keeping);
+      raw_formed_addr <= keeping ? keep_first + raw_arrived : raw_arrived - 10'd1;
+      raw_formed_data <= keeping ? hist_rdata : 64'(raw_pair >> {header_size, 3'd0});
       if (raw_arrival) begin
         raw_previous <= hist_rdata;
         raw_arrived <= raw_arrived + 10'd1;
       end
       if (state == CHECK)
         raw_read_left <= {1'b0, raw_source_words};
+      if (state == KEEP_SIZE) begin
+        raw_read_addr <= keep_first;
+        raw_read_left <= {1'b0, keep_last - keep_first} + 11'd1;
+      end
     end
   end
 
   // LITERAL BUFFER WRITES
 
-  logic writer_flush;
-  logic writer_idle;
+  logic        writer_flush;
+  logic        writer_idle;
+  logic        writer_lb_req;
+  logic        writer_lb_we;
+  logic [9:0]  writer_lb_addr;
+  logic [63:0] writer_lb_wdata;
+  logic        kept_read;
+  logic        kept_take;
+  logic [10:0] region_words;
+  logic [10:0] region_limit;
+
+  // Engine A reads the kept streams on the same port, and a write always goes first.
+  assign kept_read = lit_deferred && a_rd_req && !writer_lb_req;
+  assign kept_take = kept_read && lb_gnt;
+  assign lb_req = writer_lb_req || kept_read;
+  assign lb_we = writer_lb_req && writer_lb_we;
+  assign lb_addr = writer_lb_req ? writer_lb_addr : a_rd_addr;
+  assign lb_wdata = writer_lb_wdata;
+
+  always_ff @(posedge clk)
+    region_limit <= lit_words_taken + region_words;
 
   zdec_lit_writer u_writer (
     .clk      (clk),
@@ -652,11 +708,17 @@ module zdec_lit_decoder (
     .b_take   (b_wr_take),
     .flush    (writer_flush),
     .idle     (writer_idle),
-    .lb_req   (lb_req),
-    .lb_we    (lb_we),
-    .lb_addr  (lb_addr),
-    .lb_wdata (lb_wdata),
-    .lb_gnt   (lb_gnt)
+    .in_order     (lit_deferred),
+    .region_hold  (lit_deferred && state != DEFER_STOP),
+    .region_base  (lit_region_base),
+    .region_mask  (lit_region_mask),
+    .region_limit (region_limit),
+    .written      (lit_words_ready),
+    .lb_req   (writer_lb_req),
+    .lb_we    (writer_lb_we),
+    .lb_addr  (writer_lb_addr),
+    .lb_wdata (writer_lb_wdata),
+    .lb_gnt   (writer_lb_req && lb_gnt)
   );
 
   // SECTION SEQUENCE
@@ -667,6 +729,8 @@ module zdec_lit_decoder (
   logic [20:0] literal_round;             // literals rounded up to whole words
   logic [20:0] literal_space;
   logic        quiet;
+
+  assign keep = literal_space > 21'd8192;
 
   always_comb begin
     for (int b = 0; b < 5; b++)
@@ -690,6 +754,7 @@ module zdec_lit_decoder (
       hist_free <= 1'b1;
       lit_error <= 1'b0;
       lit_oversized <= 1'b0;
+      lit_deferred <= 1'b0;
       lit_rle <= 1'b0;
       lit_size <= 14'd0;
       lit_rle_byte <= 8'd0;
@@ -721,6 +786,7 @@ module zdec_lit_decoder (
           if (start) begin
             state <= HEADER;
             hist_free <= 1'b0;
+            lit_deferred <= 1'b0;
             header_known <= 1'b0;
             own_ready <= 1'b0;
             failed <= 1'b0;
@@ -988,6 +1054,9 @@ module zdec_lit_decoder (
               failed <= 1'b1;
               a_start <= 1'b0;
               state <= DRAIN;
+            end else if (keep) begin
+              a_start <= 1'b0;
+              state <= KEEP_PLAN;
             end else begin
               state <= STREAMS;
             end
@@ -1010,12 +1079,14 @@ module zdec_lit_decoder (
             b_next_last <= 13'(streams_end - 14'd1);
             b_next_symbols <= last_segment;
             b_next_base <= segment_triple;
-            huf_active <= 1'b1;
+            huf_active <= !keep;
             if (jump[0] == 16'd0 || jump[1] == 16'd0 || jump[2] == 16'd0
                 || edge3 >= 18'(streams_end)) begin
               failed <= 1'b1;
               huf_active <= 1'b0;
               state <= DRAIN;
+            end else if (keep) begin
+              state <= KEEP_PLAN;
             end else begin
               a_start <= 1'b1;
               b_start <= 1'b1;
@@ -1043,6 +1114,104 @@ module zdec_lit_decoder (
             state <= FINISH;
         end
 
+        // The region takes what the kept streams, the bitstream and four record words leave over.
+        KEEP_PLAN: begin
+          keep_first <= streams_begin[12:3];
+          keep_last <= 10'((streams_end - 14'd1) >> 3);
+          bitstream_words <= 11'(((block_held - 14'd1) >> 3) - (streams_end >> 3)) + 11'd1;
+          state <= KEEP_FIT;
+        end
+
+        KEEP_FIT: begin
+          keep_room <= 13'd1019 - 13'(keep_last) - 13'(bitstream_words);
+          state <= KEEP_SIZE;
+        end
+
+        KEEP_SIZE: begin
+          raw_source_words <= keep_last - keep_first + 10'd1;
+          lit_region_base <= keep_last + 10'd1;
+          region_words <= 11'd1;
+          for (int b = 1; b < 10; b++)
+            if (keep_room[b])
+              region_words <= 11'd1 << b;
+          if (keep_room[12] || keep_room == 13'd0) begin
+            state <= DRAIN;
+          end else begin
+            raw_active <= 1'b1;
+            state <= KEEP_COPY;
+          end
+        end
+
+        KEEP_COPY: begin
+          lit_region_mask <= 10'(region_words - 11'd1);
+          lit_seq_base <= 14'({1'b0, lit_region_base} + region_words) << 3;
+          if (raw_arrived == raw_source_words && raw_outstanding == 3'd0) begin
+            raw_active <= 1'b0;
+            state <= KEEP_WRITE;
+          end
+        end
+
+        KEEP_WRITE: begin
+          if (!raw_formed && writer_idle) begin
+            done <= 1'b1;
+            finished <= 1'b1;
+            hist_free <= 1'b1;
+            lit_error <= 1'b0;
+            lit_oversized <= 1'b0;
+            lit_deferred <= 1'b1;
+            huf_active <= 1'b1;
+            streams_left <= four_streams ? 2'd3 : 2'd0;
+            state <= DEFER_NEXT;
+          end
+        end
+
+        // one stream at a time, so that the literals come out in order
+        DEFER_NEXT: begin
+          a_start <= 1'b1;
+          state <= DEFER_STREAM;
+        end
+
+        DEFER_STREAM: begin
+          if (!a_busy && !a_start) begin
+            if (a_error) begin
+              lit_error <= 1'b1;
+              state <= DEFER_STOP;
+            end else if (streams_left == 2'd0) begin
+              writer_flush <= 1'b1;
+              state <= DEFER_FLUSH;
+            end else begin
+              streams_left <= streams_left - 2'd1;
+              a_first <= b_first;
+              a_last <= b_last;
+              a_symbols <= b_symbols;
+              a_base <= b_base;
+              b_first <= a_next_first;
+              b_last <= a_next_last;
+              b_symbols <= a_next_symbols;
+              b_base <= a_next_base;
+              a_next_first <= b_next_first;
+              a_next_last <= b_next_last;
+              a_next_symbols <= b_next_symbols;
+              a_next_base <= b_next_base;
+              state <= DEFER_NEXT;
+            end
+          end
+        end
+
+        DEFER_FLUSH: begin
+          if (!writer_flush && writer_idle) begin
+            huf_active <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        DEFER_STOP: begin
+          if (!a_busy && !a_start && writer_idle) begin
+            huf_active <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
         FINISH: begin
           done <= 1'b1;
           finished <= 1'b1;
@@ -1056,6 +1225,9 @@ module zdec_lit_decoder (
 
         default: state <= IDLE;
       endcase
+
+      if (cancel && (state == DEFER_NEXT || state == DEFER_STREAM || state == DEFER_FLUSH))
+        state <= DEFER_STOP;
 
       // engine errors count once the engine has run in this unit
       a_busy_before <= a_busy;

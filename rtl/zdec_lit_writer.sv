@@ -27,6 +27,14 @@ module zdec_lit_writer (
   input  logic        flush,              // pulse
   output logic        idle,
 
+  // DEFERRED LITERALS IN A CIRCULAR REGION
+  input  logic        in_order,           // one stream at a time, a merged word leaves once complete
+  input  logic        region_hold,
+  input  logic [9:0]  region_base,
+  input  logic [9:0]  region_mask,
+  input  logic [10:0] region_limit,       // first literal word that would overwrite an unread one
+  output logic [10:0] written,
+
   // LITERAL BUFFER CLIENT
   output logic        lb_req,
   output logic        lb_we,
@@ -47,19 +55,26 @@ module zdec_lit_writer (
   logic        queue_pop;
   logic        output_free;
 
+  logic        region_full;
+
   assign queued = queue_count + {2'd0, lb_req};
   assign output_free = !lb_req || lb_gnt;
-  assign queue_pop = output_free && (queue_count != 3'd0);
+  assign region_full = region_hold && ({1'b0, queue_addr[queue_head]} >= region_limit);
+  assign queue_pop = output_free && (queue_count != 3'd0) && !region_full;
 
   // MERGE TABLE OF PARTIAL WORDS
   logic        merge_valid [4];
   logic [9:0]  merge_addr [4];
   logic [63:0] merge_data [4];
+  logic [7:0]  merge_mask [4];
   logic        flushing;
   logic [1:0]  flush_index;
 
   // SOURCE SELECTION
   logic        partial_in;
+  logic        complete_in;               // a partial word completes its merge entry
+  logic        merge_complete;
+  logic [63:0] merged_data;
   logic        a_partial;
   logic        b_partial;
   logic        queue_room;
@@ -76,6 +91,7 @@ module zdec_lit_writer (
     push_addr = raw_addr;
     push_data = raw_data;
     partial_in = 1'b0;
+    complete_in = 1'b0;
     if (flushing) begin
       if (merge_valid[flush_index] && queue_room) begin
         queue_push = 1'b1;
@@ -86,14 +102,15 @@ module zdec_lit_writer (
       raw_take = queue_room;
       queue_push = queue_room;
     end else if (a_req) begin
-      if (a_partial) begin
+      if (a_partial && !merge_complete) begin
         a_take = 1'b1;
         partial_in = 1'b1;
       end else begin
         a_take = queue_room;
         queue_push = queue_room;
         push_addr = a_addr;
-        push_data = a_data;
+        push_data = a_partial ? merged_data : a_data;
+        complete_in = a_partial && queue_room;
       end
     end else if (b_req) begin
       if (b_partial) begin
@@ -118,6 +135,8 @@ module zdec_lit_writer (
   // chosen without the grant, which arrives late
   assign partial_addr = a_req ? a_addr : b_addr;
   assign partial_data = a_req ? a_data : b_data;
+  assign merged_data = (merge_hit ? merge_data[merge_slot] : 64'd0) | partial_data;
+  assign merge_complete = in_order && a_req && (((merge_hit ? merge_mask[merge_slot] : 8'd0) | a_mask) == 8'hff);
 
   always_comb begin
     merge_slot = 2'd0;
@@ -141,6 +160,7 @@ module zdec_lit_writer (
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
       lb_req <= 1'b0;
+      written <= 11'd0;
       flushing <= 1'b0;
       flush_index <= 2'd0;
       for (int e = 0; e < 4; e++)
@@ -160,18 +180,23 @@ module zdec_lit_writer (
       // output register
       if (queue_pop) begin
         lb_req <= 1'b1;
-        lb_addr <= queue_addr[queue_head];
+        lb_addr <= in_order ? region_base + (queue_addr[queue_head] & region_mask) : queue_addr[queue_head];
         lb_wdata <= queue_data[queue_head];
       end else if (lb_gnt) begin
         lb_req <= 1'b0;
       end
+      if (lb_req && lb_gnt && in_order)
+        written <= written + 11'd1;
 
       // partial words, bytes of other streams are zero
       if (partial_in && (merge_hit || !merge_full)) begin
         merge_valid[merge_slot] <= 1'b1;
         merge_addr[merge_slot] <= partial_addr;
-        merge_data[merge_slot] <= (merge_hit ? merge_data[merge_slot] : 64'd0) | partial_data;
+        merge_data[merge_slot] <= merged_data;
+        merge_mask[merge_slot] <= (merge_hit ? merge_mask[merge_slot] : 8'd0) | (a_req ? a_mask : b_mask);
       end
+      if (complete_in && merge_hit)
+        merge_valid[merge_slot] <= 1'b0;
 
       // flush
       if (flush)
