@@ -1134,8 +1134,12 @@ module zdec_lit_decoder (
           for (int b = 1; b < 10; b++)
             if (keep_room[b])
               region_words <= 11'd1 << b;
+          // without room the block is decoded as usual and reported oversized
           if (keep_room[12] || keep_room == 13'd0) begin
-            state <= DRAIN;
+            a_start <= 1'b1;
+            b_start <= four_streams;
+            huf_active <= four_streams;
+            state <= STREAMS;
           end else begin
             raw_active <= 1'b1;
             state <= KEEP_COPY;
