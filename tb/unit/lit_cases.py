@@ -273,6 +273,11 @@ def decode_section(block, first_unit, inherited):
     except (Corrupt, IndexError) as error:
         corrupt = Corrupt(str(error))
         corrupt.state = weights
+        if getattr(error, "in_stream", False):
+            corrupt.in_stream = True
+            corrupt.size = size
+            corrupt.end = end
+            corrupt.streams_begin = position
         raise corrupt
 
 
@@ -281,7 +286,7 @@ def huffman_streams(block, weights, four, position, end, size, segment):
     if not four:
         if end <= position:
             raise Corrupt("empty stream")
-        literals = decode_stream(block[position:end], table, size)
+        parts = [(position, end, size)]
     else:
         jump = [block[position + 2 * i] | (block[position + 2 * i + 1] << 8) for i in range(3)]
         edges = [position + 6]
@@ -291,9 +296,16 @@ def huffman_streams(block, weights, four, position, end, size, segment):
             raise Corrupt("jump table")
         edges.append(end)
         counts = [segment, segment, segment, size - 3 * segment]
-        literals = []
-        for i in range(4):
-            literals += decode_stream(block[edges[i]:edges[i + 1]], table, counts[i])
+        parts = [(edges[i], edges[i + 1], counts[i]) for i in range(4)]
+    literals = []
+    # errors from here on are found while the streams are decoded, after the section has been kept
+    for first, last, count in parts:
+        try:
+            literals += decode_stream(block[first:last], table, count)
+        except (Corrupt, IndexError) as error:
+            corrupt = Corrupt(str(error))
+            corrupt.in_stream = True
+            raise corrupt
     return bytes(literals), None, end, weights
 
 
@@ -462,7 +474,7 @@ def section_kind(block):
     return ("fse_" if block[header] < 128 else "direct_") + streams
 
 
-def make_cases(rng):
+def make_cases(rng, seed):
     cases = []
 
     def add(name, block, first=True, inherited=None, tail=b"\x00"):
@@ -476,6 +488,7 @@ def make_cases(rng):
     add("rle_1byte_header", raw_header(1, 17) + b"\x5a")
     add("rle_3byte_header", raw_header(1, 8000, 3) + b"\xa5")
     add("raw_oversized", raw_header(0, 8100) + skewed(rng, 8100, 200, 0.99), tail=bytes(89))
+
 
     # own direct weights, sizes not a multiple of 32
     for size, alphabet, four in [(1530, 60, True), (1001, 20, True), (37, 9, True), (6, 3, True),
@@ -545,7 +558,60 @@ def make_cases(rng):
     add("weight_above_eleven", section[:4] + b"\xcc" + section[5:])
     add("treeless_without_table", treeless, first=False, inherited=None)
     add("four_streams_too_short", bytes([0x02 | (1 << 2) | (5 << 4), 0x40, 0x00]) + b"\x00" * 20)
+
+    # oversized Huffman blocks, streams kept and decoded into a circular region of the given room
+    rng = random.Random("kept-%d" % seed)
+    def add_kept(name, section, room=None, tail_size=None, first=True, inherited=None, flip=None):
+        if tail_size is None:
+            tail_size = tail_for_room(len(section), room)
+        block = bytearray(section + bytes(rng.randrange(256) for _ in range(tail_size)))
+        if flip is not None:
+            block[flip] ^= 0x01
+        add(name, block, first=first, inherited=inherited, tail=b"")
+
+    literals = skewed(rng, 5192, 4, 0.4)
+    section, weights = huffman_section(literals, True)
+    add_kept("kept_four_5192", section, tail_size=3250)
+    for position in range(len(section) - 1, len(section) // 2, -1):
+        broken = bytearray(section)
+        broken[position] ^= 0x01
+        try:
+            decode_section(bytes(broken), True, None)
+        except Corrupt as corrupt:
+            if getattr(corrupt, "in_stream", False):
+                add_kept("kept_four_stream_corrupt", section, tail_size=3250, flip=position)
+                break
+    section, _ = huffman_section(skewed(rng, 5195, 30, 0.6), True)
+    add_kept("kept_four_room_1", section, room=1)
+    section, _ = huffman_section(skewed(rng, 3001, 20, 0.5), True)
+    add_kept("kept_four_room_3", section, room=3)
+    section, _ = huffman_section(skewed(rng, 1000, 3, 0.3), False)
+    add_kept("kept_one_1000", section, room=40)
+    more = bytes(rng.choice(literals) for _ in range(2001))
+    section, _ = huffman_section(more, True, weights=weights, treeless=True)
+    add_kept("kept_treeless_2001", section, room=100, first=False, inherited=weights)
+    section, _ = huffman_section(skewed(rng, 4444, 30, 0.6), True)
+    add_kept("kept_no_room", section, room=0)
     return cases
+
+
+def tail_for_room(section_size, room):
+    """Sequence bytes after the literals section that leave the given room for the literal region."""
+    for tail in range(8192 - section_size, 0, -1):
+        if kept_plan(section_size, section_size + tail)[0] == room:
+            return tail
+    raise ValueError("no tail gives room %d" % room)
+
+
+def kept_plan(end, block_size):
+    """Room, region size and sequences base of a section kept in the literal buffer."""
+    keep_last = (end - 1) // 8
+    bitstream_words = (block_size - 1) // 8 - end // 8 + 1
+    room = 1019 - keep_last - bitstream_words
+    if room < 1:
+        return room, 0, 0
+    region = 1 << min(room.bit_length() - 1, 9)
+    return room, region, 8 * (keep_last + 1 + region)
 
 
 def stress_cases(rng, count):
@@ -604,24 +670,51 @@ def stress_cases(rng, count):
 
 def expected(case):
     block = case["block"]
+    size = None
+    streams_begin = 0
     try:
         literals, rle, end, state = decode_section(block, case["first"], case["inherited"])
         error = 0
+        size = len(literals)
     except Corrupt as corrupt:
         literals, rle, end, state, error = b"", None, 0, getattr(corrupt, "state", None), 1
+        if getattr(corrupt, "in_stream", False):
+            size, end, streams_begin = corrupt.size, corrupt.end, corrupt.streams_begin
     except IndexError:
         literals, rle, end, state, error = b"", None, 0, None, 1
     oversized = 0
-    if not error and rle is None and ((len(literals) + 7) & ~7) + len(block) - end > 8192:
+    deferred = 0
+    sequences_base = 0
+    if size is not None and rle is None and ((size + 7) & ~7) + len(block) - end > 8192:
         oversized = 1
+        huffman = (block[0] & 3) >= 2
+        if huffman:
+            room, region, sequences_base = kept_plan(end, len(block))
+            if room >= 1:
+                oversized = 0
+                deferred = 1
+        if error:
+            oversized = 0
+    if deferred and not error:
+        streams_begin = kept_streams_begin(block)
     return {"error": error, "literals": literals, "rle": rle, "end": end, "state": state,
-            "oversized": oversized}
+            "oversized": oversized, "deferred": deferred, "sequences_base": sequences_base,
+            "keep_first": streams_begin // 8, "size": size or 0}
+
+
+def kept_streams_begin(block):
+    form = (block[0] >> 2) & 3
+    header = [3, 3, 4, 5][form]
+    if block[0] & 3 == 3:
+        return header
+    tree = block[header]
+    return header + (1 + (tree - 127 + 1) // 2 if tree >= 128 else 1 + tree)
 
 
 def write_cases(out, seed, stress):
     rng = random.Random(seed)
     os.makedirs(out, exist_ok=True)
-    cases = stress_cases(rng, stress) if stress else make_cases(rng)
+    cases = stress_cases(rng, stress) if stress else make_cases(rng, seed)
     lines = []
     for number, case in enumerate(cases):
         block = case["block"]
@@ -647,9 +740,10 @@ def write_cases(out, seed, stress):
         four = 1 if kind >= 2 and ((block[0] >> 2) & 3) != 0 else 0
         lines.append(" ".join(str(x) for x in [
             number, len(block), int(case["first"]), int(case["inherited"] is not None),
-            len(inherited), result["error"], len(result["literals"]) if not result["error"] else 0,
+            len(inherited), result["error"], result["size"] if result["deferred"] or not result["error"] else 0,
             int(result["rle"] is not None), result["rle"] or 0, result["end"], result["oversized"],
-            int(result["state"] is not None), len(state), four]) + " " + case["name"])
+            int(result["state"] is not None), len(state), four, result["deferred"], result["sequences_base"],
+            result["keep_first"]]) + " " + case["name"])
     with open(os.path.join(out, "cases.txt"), "w") as f:
         f.write("%d\n" % len(lines))
         f.write("\n".join(lines) + "\n")

@@ -86,6 +86,27 @@ module lit_tb;
   int          ring_writes;
   int          buffer_reads;
 
+  // KEPT STREAMS AND REGION
+  int          region_writes;
+  int          region_problems;
+  int          region_words;
+  int          keep_first;
+  int          keep_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && lit_deferred && lb_req && lb_gnt) begin
+      if (lb_we) begin
+        if (int'(lb_addr) != int'(lit_region_base) + (region_writes % region_words))
+          region_problems <= region_problems + 1;
+        if (region_writes >= int'(lit_words_taken) + region_words)
+          region_problems <= region_problems + 1;
+        region_writes <= region_writes + 1;
+      end else if (int'(lb_addr) < keep_first || int'(lb_addr) > keep_last) begin
+        region_problems <= region_problems + 1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     hist_rvalid <= #0.05 rst_n && hist_req && hist_gnt && !hist_we;
     lb_rvalid <= #0.05 rst_n && lb_req && lb_gnt && !lb_we;
@@ -135,6 +156,9 @@ module lit_tb;
   int expect_valid;
   int expect_count;
   int expect_four;
+  int expect_deferred;
+  int expect_sequences_base;
+  int expect_keep_first;
   string name;
 
   int passed = 0;
@@ -248,12 +272,60 @@ module lit_tb;
     end
   endtask
 
+  // The executor's part: literal words are read back in order from the region once they are written.
+  task automatic consume(input int pass, input bit cut_short);
+    int taken;
+    int words;
+    int cycles;
+    words = (expect_size + 7) / 8;
+    taken = 0;
+    cycles = 0;
+    while ((busy || (!expect_error && !cut_short && taken < words)) && cycles < 200000) begin
+      if (cut_short && taken >= words / 3) begin
+        cancel <= 1'b1;
+      end else if (int'(lit_words_ready) > taken && (pass == 1 || lfsr[9:8] == 2'd0)) begin
+        if (!expect_error) begin
+          logic [63:0] word;
+          word = buffer[int'(lit_region_base) + (taken % region_words)];
+          for (int b = 0; b < 8; b++)
+            if (8 * taken + b < expect_size && word[8*b +: 8] !== expect_words[taken][8*b +: 8])
+              problem($sformatf("literal %0d is %02x, expected %02x", 8 * taken + b, word[8*b +: 8],
+                                expect_words[taken][8*b +: 8]));
+        end
+        taken++;
+        lit_words_taken <= 11'(taken);
+      end
+      step();
+      cycles++;
+    end
+    cancel <= 1'b0;
+    if (busy)
+      problem("deferred decoding never ends");
+    if (!expect_error && !cut_short) begin
+      if (taken != words || int'(lit_words_ready) != words || region_writes != words)
+        problem($sformatf("%0d words read, %0d ready and %0d written, expected %0d", taken, lit_words_ready,
+                          region_writes, words));
+    end
+    if (lit_error != expect_error[0] && !cut_short)
+      problem($sformatf("lit_error %0d after the kept streams, expected %0d", lit_error, expect_error));
+    if (region_problems != 0)
+      problem($sformatf("%0d region writes or kept reads out of place", region_problems));
+  endtask
+
   task automatic run_case(input int pass, input int cut);
     int cycles;
     int unit_cycles;
     int words;
     logic finished;
     problems = 0;
+    region_writes = 0;
+    region_problems = 0;
+    lit_words_taken <= 11'd0;
+    keep_first = expect_keep_first;
+    keep_last = (expect_offset - 1) / 8;
+    region_words = (expect_sequences_base / 8) - keep_last - 1;
+    if (region_words < 1)
+      region_words = 1;
     if (cut > 0)
       reset_during_case(cut);
     load_case();
@@ -294,8 +366,12 @@ module lit_tb;
     if (!finished) begin
       problem("no done");
     end else begin
-      if (lit_error != expect_error[0])
+      if (lit_error != (expect_error[0] && !expect_deferred[0]))
         problem($sformatf("lit_error %0d, expected %0d", lit_error, expect_error));
+      if (lit_deferred != expect_deferred[0])
+        problem($sformatf("lit_deferred %0d, expected %0d", lit_deferred, expect_deferred));
+      if (expect_deferred && lit_seq_base != 14'(expect_sequences_base))
+        problem($sformatf("lit_seq_base %0d, expected %0d", lit_seq_base, expect_sequences_base));
       if (!expect_error) begin
         if (lit_size != 14'(expect_size))
           problem($sformatf("lit_size %0d, expected %0d", lit_size, expect_size));
@@ -314,6 +390,8 @@ module lit_tb;
     step();
     if (done)
       problem("done longer than one cycle");
+    if (finished && expect_deferred)
+      consume(pass, pass == 0 && number % 2 == 1);
     repeat (3) step();
     if (!hist_free)
       problem("history ring not free after done");
@@ -321,7 +399,14 @@ module lit_tb;
       problem("history ring written");
     words = (expect_error || expect_rle) ? 0 : (expect_size + 7) / 8;
     for (int w = 0; w < 1024; w++) begin
-      if (w < words) begin
+      if (expect_deferred) begin
+        if (w >= keep_first && w <= keep_last) begin
+          if (writes[w] != 1 || buffer[w] !== ring[w])
+            problem($sformatf("kept word %0d written %0d times or changed", w, writes[w]));
+        end else if ((w <= keep_last || w > keep_last + region_words) && writes[w] != 0) begin
+          problem($sformatf("word %0d written outside the kept streams and the region", w));
+        end
+      end else if (w < words) begin
         if (writes[w] != 1)
           problem($sformatf("word %0d written %0d times", w, writes[w]));
         for (int b = 0; b < 8; b++)
@@ -346,7 +431,8 @@ module lit_tb;
     if (expect_four && !expect_error) begin
       run_active = active_cycles;
       run_lookups = lookups;
-      if (pass == 1) begin
+      // deferred sections use one engine, so they stay out of the rate of the normal path
+      if (pass == 1 && !expect_deferred) begin
         sum_active += run_active;
         sum_lookups += run_lookups;
       end
@@ -395,11 +481,11 @@ module lit_tb;
         $fatal(1, "no case list in %s", directory);
       code = $fscanf(file, "%d", count);
       for (int c = 0; c < count; c++) begin
-        code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %s", number, size, first,
+        code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %s", number, size, first,
                        has_inherited, inherited_count, expect_error, expect_size, expect_rle,
                        expect_rle_byte, expect_offset, expect_oversized, expect_valid, expect_count,
-                       expect_four, name);
-        if (code != 15)
+                       expect_four, expect_deferred, expect_sequences_base, expect_keep_first, name);
+        if (code != 18)
           $fatal(1, "bad case line %0d", c);
         if (only_case < 0 || only_case == number) begin
           run_case(pass, (pass == 0 && number % 5 == 2) ? 1 + number * 11 % 300 : 0);
