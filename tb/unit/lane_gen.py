@@ -4,8 +4,13 @@
 import argparse
 import os
 import random
+import sys
 
 import zstandard
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import stream_writer  # noqa: E402
+import lit_cases  # noqa: E402
 
 KIND_COMPRESSED = 0
 KIND_RAW = 1
@@ -271,6 +276,121 @@ def case_chain(rng):
     return case
 
 
+def oversized_literals(rng, size, alphabet, spread):
+    symbols = bytes(range(97, 97 + alphabet))
+    chances = [spread ** i for i in range(alphabet)]
+    return bytes(rng.choices(symbols, chances, k=size))
+
+
+def far_sequences(rng, literal_count, count):
+    """Three-byte matches at offsets of 4,000 to 8,000 bytes, as in the block of finding R6."""
+    lengths = [rng.randrange(11) for _ in range(count)]
+    while sum(lengths) > literal_count:
+        lengths[rng.randrange(count)] = 0
+    return [(length, 3, rng.randrange(4000, 8000) + 3) for length in lengths]
+
+
+def kept_room(literals, sequences, streams):
+    """Room that an oversized block leaves for the literal region, None when it is not oversized."""
+    section, _ = stream_writer.encode_literals(literals, "huffman", None, streams)
+    sequence_section, _ = stream_writer.encode_sequences(sequences, ("predefined",) * 3, None)
+    block_size = len(section) + len(sequence_section)
+    if ((len(literals) + 7) & ~7) + len(sequence_section) <= 8192 or block_size > 8192:
+        return None
+    return lit_cases.kept_plan(len(section), block_size)[0]
+
+
+def add_builder_frame(case, frame_number, builder, broken=None):
+    """The blocks of a frame builder as units; from the broken block on, every unit is an error unit."""
+    position = 0
+    content = builder.content
+    count = len(builder.blocks)
+    for index, (kind, body, info) in enumerate(builder.blocks):
+        output = content[position:position + info.decoded]
+        position += info.decoded
+        error = broken is not None and index >= broken
+        payload = body
+        if broken == index:
+            payload = bytearray(body)
+            payload[broken_position(body)] ^= 0x01
+            payload = bytes(payload)
+        kinds = {"compressed": KIND_COMPRESSED, "raw": KIND_RAW}
+        case.add(kinds[kind], int(index == 0), int(index == count - 1), frame_number, payload,
+                 expect=b"" if error else output, error=error)
+
+
+def broken_position(body):
+    """A bit of the last Huffman stream whose flip is only found while that stream is decoded."""
+    end = lit_cases.decode_section(body, True, None)[2]
+    for position in range(end - 1, end // 2, -1):
+        flipped = bytearray(body)
+        flipped[position] ^= 0x01
+        try:
+            lit_cases.decode_section(bytes(flipped), True, None)
+        except lit_cases.Corrupt as corrupt:
+            if getattr(corrupt, "in_stream", False):
+                return position
+    raise ValueError("no bit gives a stream error")
+
+
+def case_oversized(rng):
+    """Blocks whose literals and sequences overflow the literal buffer, so that their literals are decoded in phase 4."""
+    case = Case()
+    text = stream_writer.LogText(rng.randrange(1000))
+    frame = 0
+
+    # the block of finding R6, four streams, a wide region
+    builder = stream_writer.FrameBuilder()
+    builder.content_block(text.take(8192), "huffman", 4)
+    literals = oversized_literals(rng, 5192, 4, 0.4)
+    builder.sequences_block(literals, far_sequences(rng, 5192, 1000), "huffman", 4)
+    builder.content_block(text.take(1000), "treeless", 4)
+    add_builder_frame(case, frame, builder)
+    frame += 1
+
+    # four streams near 8 KiB, a region of a few words
+    for count in range(2300, 2000, -8):
+        literals = oversized_literals(rng, 8192 - 3 * count, 16, 0.9)
+        sequences = far_sequences(rng, len(literals), count)
+        room = kept_room(literals, sequences, 4)
+        if room is not None and 1 <= room <= 8:
+            break
+    else:
+        raise SystemExit("no block leaves a small region")
+    builder = stream_writer.FrameBuilder()
+    builder.content_block(text.take(8192), "huffman", 4)
+    builder.sequences_block(literals, sequences, "huffman", 4)
+    add_builder_frame(case, frame, builder)
+    frame += 1
+
+    # one stream behind a raw block
+    builder = stream_writer.FrameBuilder()
+    builder.raw(bytes(rng.randrange(256) for _ in range(8192)))
+    literals = oversized_literals(rng, 1000, 3, 0.3)
+    for count in range(2380, 2000, -10):
+        sequences = far_sequences(rng, 1000, count)
+        room = kept_room(literals, sequences, 1)
+        if room is not None and room >= 1:
+            break
+    else:
+        raise SystemExit("no single-stream block fits")
+    builder.sequences_block(literals, sequences, "huffman", 1)
+    builder.content_block(text.take(3000), "huffman", 4)
+    add_builder_frame(case, frame, builder)
+    frame += 1
+
+    # a corrupt kept stream, the rest of the frame is killed, the next frame decodes
+    builder = stream_writer.FrameBuilder()
+    builder.content_block(text.take(8192), "huffman", 4)
+    literals = oversized_literals(rng, 5192, 4, 0.4)
+    builder.sequences_block(literals, far_sequences(rng, 5192, 1000), "huffman", 4)
+    builder.content_block(text.take(2000), "huffman", 4)
+    add_builder_frame(case, frame, builder, broken=1)
+    frame += 1
+    add_zstd_frame(case, frame, log_text(rng, 9000), 3)
+    return case
+
+
 CASES = {
     "chain": case_chain,
     "basic": case_basic,
@@ -278,6 +398,7 @@ CASES = {
     "compressed": case_compressed,
     "wrap": case_wrap,
     "abort": case_abort,
+    "oversized": case_oversized,
 }
 
 
