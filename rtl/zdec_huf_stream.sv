@@ -17,6 +17,7 @@ module zdec_huf_stream (
   input  logic        cancel,             // stop at once, outstanding reads and the last word still complete
   output logic        busy,
   output logic        error,
+  output logic [9:0]  pending_word,       // lowest literal word not yet handed over
 
   // HISTORY RING READS
   output logic        rd_req,
@@ -328,5 +329,6 @@ module zdec_huf_stream (
   end
 
   assign busy = active || (flights != 2'd0) || rd_req || wr_req;
+  assign pending_word = wr_req ? wr_addr : out_pos[12:3];
 
 endmodule

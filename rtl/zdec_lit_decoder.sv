@@ -154,7 +154,6 @@ module zdec_lit_decoder (
   logic [9:0]  keep_last;
   logic [10:0] bitstream_words;           // bound from the section start, the header is not parsed here
   logic [12:0] keep_room;
-  logic [1:0]  streams_left;
 
   // BYTE READS THROUGH A ONE-WORD CACHE
 
@@ -211,7 +210,7 @@ module zdec_lit_decoder (
         take_raw = 1'b1;
       else if (a_rd_req && !lit_deferred && !(b_rd_req && prefer_b))
         take_a = 1'b1;
-      else if (b_rd_req)
+      else if (b_rd_req && !lit_deferred)
         take_b = 1'b1;
     end
   end
@@ -521,6 +520,8 @@ module zdec_lit_decoder (
   logic        b_busy;
   logic        a_error;
   logic        b_error;
+  logic [9:0]  a_pending;
+  logic [9:0]  b_pending;
   logic        a_wr_req;
   logic [9:0]  a_wr_addr;
   logic [63:0] a_wr_data;
@@ -540,7 +541,7 @@ module zdec_lit_decoder (
     .last_byte  (a_last),
     .symbols    (a_symbols),
     .out_base   (a_base),
-    .next_valid      (a_next && !lit_deferred),
+    .next_valid      (a_next),
     .next_first_byte (a_next_first),
     .next_last_byte  (a_next_last),
     .next_symbols    (a_next_symbols),
@@ -548,10 +549,11 @@ module zdec_lit_decoder (
     .cancel     (state == DEFER_STOP),
     .busy       (a_busy),
     .error      (a_error),
+    .pending_word (a_pending),
     .rd_req     (a_rd_req),
     .rd_addr    (a_rd_addr),
-    .rd_take    (lit_deferred ? kept_take : take_a),
-    .rd_valid   (lit_deferred ? lb_rvalid : (hist_rvalid && read_tag == TAG_A)),
+    .rd_take    (lit_deferred ? kept_take_a : take_a),
+    .rd_valid   (lit_deferred ? (lb_rvalid && !kept_tag_b) : (hist_rvalid && read_tag == TAG_A)),
     .rd_data    (lit_deferred ? lb_rdata : hist_rdata),
     .slot       (!slot_b),
     .issue      (a_issue),
@@ -577,14 +579,15 @@ module zdec_lit_decoder (
     .next_last_byte  (b_next_last),
     .next_symbols    (b_next_symbols),
     .next_out_base   (b_next_base),
-    .cancel     (1'b0),
+    .cancel     (state == DEFER_STOP),
     .busy       (b_busy),
     .error      (b_error),
+    .pending_word (b_pending),
     .rd_req     (b_rd_req),
     .rd_addr    (b_rd_addr),
-    .rd_take    (take_b),
-    .rd_valid   (hist_rvalid && read_tag == TAG_B),
-    .rd_data    (hist_rdata),
+    .rd_take    (lit_deferred ? kept_take_b : take_b),
+    .rd_valid   (lit_deferred ? (lb_rvalid && kept_tag_b) : (hist_rvalid && read_tag == TAG_B)),
+    .rd_data    (lit_deferred ? lb_rdata : hist_rdata),
     .slot       (slot_b),
     .issue      (b_issue),
     .index      (b_index),
@@ -672,20 +675,67 @@ module zdec_lit_decoder (
   logic [9:0]  writer_lb_addr;
   logic [63:0] writer_lb_wdata;
   logic        kept_read;
-  logic        kept_take;
+  logic        kept_from_b;
+  logic        kept_take_a;
+  logic        kept_take_b;
+  logic        kept_tag_b;
+  logic        kept_prefer_b;
   logic [10:0] region_words;
   logic [10:0] region_limit;
+  logic [10:0] word_total;
 
-  // Engine A reads the kept streams on the same port, and a write always goes first.
-  assign kept_read = lit_deferred && a_rd_req && !writer_lb_req;
-  assign kept_take = kept_read && lb_gnt;
+  // The engines read the kept streams on the same port, in turn, and a write always goes first.
+  assign kept_read = lit_deferred && (a_rd_req || b_rd_req) && !writer_lb_req;
+  assign kept_from_b = b_rd_req && (!a_rd_req || kept_prefer_b);
+  assign kept_take_a = kept_read && !kept_from_b && lb_gnt;
+  assign kept_take_b = kept_read && kept_from_b && lb_gnt;
   assign lb_req = writer_lb_req || kept_read;
   assign lb_we = writer_lb_req && writer_lb_we;
-  assign lb_addr = writer_lb_req ? writer_lb_addr : a_rd_addr;
+  assign lb_addr = writer_lb_req ? writer_lb_addr : (kept_from_b ? b_rd_addr : a_rd_addr);
   assign lb_wdata = writer_lb_wdata;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      kept_prefer_b <= 1'b0;
+    else if (kept_read && lb_gnt)
+      kept_prefer_b <= !kept_from_b;
+    if (kept_read && lb_gnt)
+      kept_tag_b <= kept_from_b;
     region_limit <= lit_words_taken + region_words;
+  end
+
+  // WORDS READY FOR THE EXECUTOR
+  // The engines write out of order, so the executor gets the lowest word that is not yet written.
+  // The minimum is taken over three registered stages from one snapshot, which can only lag the writes.
+  logic [10:0] merge_lowest;
+  logic [10:0] queue_lowest;
+  logic [10:0] output_lowest;
+  logic [10:0] a_lowest;
+  logic [10:0] b_lowest;
+  logic [10:0] writer_lowest;
+  logic [10:0] engines_lowest;
+  logic        snapshot_valid;
+  logic        lowest_valid;
+
+  function automatic logic [10:0] lower(input logic [10:0] x, input logic [10:0] y);
+    return (x < y) ? x : y;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      snapshot_valid <= 1'b0;
+      lowest_valid <= 1'b0;
+      lit_words_ready <= 11'd0;
+    end else begin
+      snapshot_valid <= snapshot_valid || (state == DEFER_STREAM);
+      lowest_valid <= snapshot_valid;
+      lit_words_ready <= lowest_valid ? lower(writer_lowest, engines_lowest) : 11'd0;
+    end
+    a_lowest <= a_start ? {1'b0, a_base[12:3]} : (a_busy ? {1'b0, a_pending} : word_total);
+    b_lowest <= b_start ? {1'b0, b_base[12:3]} : (b_busy ? {1'b0, b_pending} : word_total);
+    writer_lowest <= lower(lower(merge_lowest, queue_lowest), output_lowest);
+    engines_lowest <= lower(a_lowest, b_lowest);
+  end
 
   zdec_lit_writer u_writer (
     .clk      (clk),
@@ -708,12 +758,15 @@ module zdec_lit_decoder (
     .b_take   (b_wr_take),
     .flush    (writer_flush),
     .idle     (writer_idle),
-    .in_order     (lit_deferred),
-    .region_hold  (lit_deferred && state != DEFER_STOP),
-    .region_base  (lit_region_base),
-    .region_mask  (lit_region_mask),
-    .region_limit (region_limit),
-    .written      (lit_words_ready),
+    .deferred      (lit_deferred),
+    .discard       (state == DEFER_STOP),
+    .region_base   (lit_region_base),
+    .region_mask   (lit_region_mask),
+    .region_limit  (region_limit),
+    .word_total    (word_total),
+    .merge_lowest  (merge_lowest),
+    .queue_lowest  (queue_lowest),
+    .output_lowest (output_lowest),
     .lb_req   (writer_lb_req),
     .lb_we    (writer_lb_we),
     .lb_addr  (writer_lb_addr),
@@ -1147,6 +1200,7 @@ module zdec_lit_decoder (
         end
 
         KEEP_COPY: begin
+          word_total <= 11'((regenerated + 20'd7) >> 3);
           lit_region_mask <= 10'(region_words - 11'd1);
           lit_seq_base <= 14'({1'b0, lit_region_base} + region_words) << 3;
           if (raw_arrived == raw_source_words && raw_outstanding == 3'd0) begin
@@ -1163,54 +1217,41 @@ module zdec_lit_decoder (
             lit_error <= 1'b0;
             lit_oversized <= 1'b0;
             lit_deferred <= 1'b1;
-            huf_active <= 1'b1;
-            streams_left <= four_streams ? 2'd3 : 2'd0;
+            huf_active <= four_streams;
             state <= DEFER_NEXT;
           end
         end
 
-        // one stream at a time, so that the literals come out in order
+        // the streams go as for any block, two at a time, but from the literal buffer
         DEFER_NEXT: begin
           a_start <= 1'b1;
+          b_start <= four_streams;
           state <= DEFER_STREAM;
         end
 
         DEFER_STREAM: begin
-          if (!a_busy && !a_start) begin
-            if (a_error) begin
+          if (!a_start && !b_start) begin
+            // engine B keeps the error of an earlier section when a single stream leaves it idle
+            if (a_error || (four_streams && b_error)) begin
               lit_error <= 1'b1;
               state <= DEFER_STOP;
-            end else if (streams_left == 2'd0) begin
+            end else if (!a_busy && !b_busy) begin
               writer_flush <= 1'b1;
               state <= DEFER_FLUSH;
-            end else begin
-              streams_left <= streams_left - 2'd1;
-              a_first <= b_first;
-              a_last <= b_last;
-              a_symbols <= b_symbols;
-              a_base <= b_base;
-              b_first <= a_next_first;
-              b_last <= a_next_last;
-              b_symbols <= a_next_symbols;
-              b_base <= a_next_base;
-              a_next_first <= b_next_first;
-              a_next_last <= b_next_last;
-              a_next_symbols <= b_next_symbols;
-              a_next_base <= b_next_base;
-              state <= DEFER_NEXT;
             end
           end
         end
 
+        // the count of words ready settles three cycles after the last write, with the clock still running
         DEFER_FLUSH: begin
-          if (!writer_flush && writer_idle) begin
+          if (!writer_flush && writer_idle && lit_words_ready == word_total) begin
             huf_active <= 1'b0;
             state <= IDLE;
           end
         end
 
         DEFER_STOP: begin
-          if (!a_busy && !a_start && writer_idle) begin
+          if (!a_busy && !b_busy && !a_start && !b_start && writer_idle) begin
             huf_active <= 1'b0;
             state <= IDLE;
           end
