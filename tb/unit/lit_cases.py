@@ -581,12 +581,13 @@ def make_cases(rng, seed):
             if getattr(corrupt, "in_stream", False):
                 add_kept("kept_four_stream_corrupt", section, tail_size=3250, flip=position)
                 break
+    # a single stream right after a failed engine B, whose error flag must not count
+    section, _ = huffman_section(skewed(rng, 1000, 3, 0.3), False)
+    add_kept("kept_one_1000", section, room=40)
     section, _ = huffman_section(skewed(rng, 5195, 30, 0.6), True)
     add_kept("kept_four_room_1", section, room=1)
     section, _ = huffman_section(skewed(rng, 3001, 20, 0.5), True)
     add_kept("kept_four_room_3", section, room=3)
-    section, _ = huffman_section(skewed(rng, 1000, 3, 0.3), False)
-    add_kept("kept_one_1000", section, room=40)
     more = bytes(rng.choice(literals) for _ in range(2001))
     section, _ = huffman_section(more, True, weights=weights, treeless=True)
     add_kept("kept_treeless_2001", section, room=100, first=False, inherited=weights)

@@ -92,14 +92,16 @@ module lit_tb;
   int          region_words;
   int          keep_first;
   int          keep_last;
+  bit          slot_unread [1024];          // region slot written and not yet read back
 
+  // A region slot may be written again only after the executor has read it.
   always_ff @(posedge clk) begin
     if (rst_n && lit_deferred && lb_req && lb_gnt) begin
       if (lb_we) begin
-        if (int'(lb_addr) != int'(lit_region_base) + (region_writes % region_words))
+        if (int'(lb_addr) < int'(lit_region_base) || int'(lb_addr) >= int'(lit_region_base) + region_words
+            || slot_unread[lb_addr])
           region_problems <= region_problems + 1;
-        if (region_writes >= int'(lit_words_taken) + region_words)
-          region_problems <= region_problems + 1;
+        slot_unread[lb_addr] <= 1'b1;
         region_writes <= region_writes + 1;
       end else if (int'(lb_addr) < keep_first || int'(lb_addr) > keep_last) begin
         region_problems <= region_problems + 1;
@@ -292,6 +294,7 @@ module lit_tb;
               problem($sformatf("literal %0d is %02x, expected %02x", 8 * taken + b, word[8*b +: 8],
                                 expect_words[taken][8*b +: 8]));
         end
+        slot_unread[int'(lit_region_base) + (taken % region_words)] = 1'b0;
         taken++;
         lit_words_taken <= 11'(taken);
       end
@@ -320,6 +323,8 @@ module lit_tb;
     problems = 0;
     region_writes = 0;
     region_problems = 0;
+    for (int w = 0; w < 1024; w++)
+      slot_unread[w] = 1'b0;
     lit_words_taken <= 11'd0;
     keep_first = expect_keep_first;
     keep_last = (expect_offset - 1) / 8;
