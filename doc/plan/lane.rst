@@ -50,9 +50,9 @@ A unit is received, worked on and closed. The lane takes the next unit only when
      - the predecessor's handoff is taken and dropped
      - one beat, no bytes, ``out_error``
 
-The literals decoder starts when phase 1 ends. The sequences decoder starts when the literals decoder is done without error, with ``lit_base`` at ``lit_size`` rounded up to 8 (0 for RLE literals). The executor starts when, in addition, both decoders have released the history ring (``hist_free`` or ``done``) and, for a unit that is not first, the offsets and info messages have arrived. A raw or RLE unit starts the executor as soon as those messages are in, or at once when it is first.
+The literals decoder starts when phase 1 ends. The sequences decoder starts when the literals decoder is done without error, with ``lit_base`` at ``lit_size`` rounded up to 8 (0 for RLE literals), or at ``lit_seq_base`` when the literals decoder has kept the streams of an oversized block (``lit_deferred``). The executor starts when, in addition, both decoders have released the history ring (``hist_free`` or ``done``) and, for a unit that is not first, the offsets and info messages have arrived. A raw or RLE unit starts the executor as soon as those messages are in, or at once when it is first.
 
-Any error ends the unit as an error unit: an abort unit, a kill, ``lit_error``, ``lit_oversized``, ``seq_error``, ``seq_oversized`` or an executor check. The output port then ends the unit with a beat of no bytes and ``out_error``, after any beats it has already given. The executor and the sequence stream are drained, and the decoders run to ``done``.
+Any error ends the unit as an error unit: an abort unit, a kill, ``lit_error``, ``lit_oversized``, ``seq_error``, ``seq_oversized`` or an executor check. The output port then ends the unit with a beat of no bytes and ``out_error``, after any beats it has already given. The executor and the sequence stream are drained, and the decoders run to ``done``. With ``lit_deferred`` set, ``lit_error`` can also come after ``done``, and the unit error is given to the literals decoder as ``cancel``, which stops its decoding of kept streams.
 
 Ring messages
 ^^^^^^^^^^^^^
@@ -121,7 +121,7 @@ The executor forms the unit's output in a 16-byte staging register and writes on
    * - front end C
      - checks the sequence and queues a copy command (eight entries), and a read command for a match whose offset is above 16
    * - readers
-     - the literal reader streams the literal buffer from word 0 into a queue of four words, and the match reader reads the source words of each queued match once, two a cycle, into a queue of eight words
+     - the literal reader streams the literal words from word 0 into a queue of four words, and the match reader reads the source words of each queued match once, two a cycle, into a queue of eight words
    * - copy engine
      - copies up to 8 bytes a cycle into the staging register and queues each completed word for the history ring (four entries)
 
@@ -132,6 +132,17 @@ A copy cycle takes its bytes from the phase in progress and, when that phase end
 The match reader has two history ring ports, and the two words of a pair lie in adjacent banks. Their grants can come in either order, so every word carries one of eight tags and the words enter the match stream in tag order. A source word among the last eight output words is taken from a register copy of them instead of the ring. Older output words have left the write queue and are in the ring, so a match never waits for its own output to be written, only for it to be formed.
 
 Two waits keep the history consistent while the window is still arriving. A read of an inherited word waits until that word has arrived, and a read of an output word waits until it has been formed. An output word is written only when the tail word for its address has arrived, so no late window word lands on newer output. The tail words still to come form one range of addresses, given by the receiver as its next address and the number of words left.
+
+Deferred literals
+^^^^^^^^^^^^^^^^^
+
+An oversized compressed block (review finding R6) has its literals decoded in phase 4. The literals decoder keeps the block's Huffman streams in the literal buffer and writes the literals into a circular region of ``R`` words above them, whose size is derived under Oversized blocks in Literals section decoder. The executor then takes literal word ``i`` from word ``lit_region_base + (i & lit_region_mask)``. For every other unit the lane gives it a base of 0, a mask of 1,023 and 1,024 words ready, so its reads are as before. Three waits keep the two sides apart.
+
+- The executor's literal reader waits until ``i < lit_words_ready``, the lowest literal word that the decoder has not yet written.
+- The decoder writes word ``i`` only when ``i < lit_words_taken + R``, where ``lit_words_taken`` counts the executor's literal reads that have returned. A word held back waits in its stream engine, so the engine on the lower stream goes on.
+- The decoder's reads of the kept streams wait behind its own writes on its literal buffer port.
+
+The executor needs nothing from the decoder but literals, which come in order, so the region cannot deadlock even at one word. A block whose kept streams and bitstream leave no room for the region (only possible above 8,144 bytes) is still reported with ``lit_oversized``.
 
 Arbitration
 ^^^^^^^^^^^
@@ -149,7 +160,7 @@ Each bank serves one request a cycle. Requests for one bank are granted in the f
      - block writer
    * - 2
      - literals decoder
-     - literals decoder
+     - literals decoder, also its reads of kept streams in phase 4
    * - 3
      - sequences decoder
      - sequences decoder
@@ -220,6 +231,9 @@ The lane testbench joins three lanes in a ring, feeds them units in ring order w
    * - abort
      - abort units after two blocks, as a first unit and after a compressed block, and a frame whose first block reaches before the frame start, so that its later units are killed
      - 12
+   * - oversized
+     - blocks whose literals and sequences overflow the literal buffer, written by the project's stream writer behind 8 KiB of history: the block of finding R6 with a treeless block behind it, a block of 8,142 bytes that leaves a region of one word, a single stream of 1,000 literals behind a raw block, and a corrupt kept stream whose frame is killed, followed by a valid frame
+     - 13
 
 We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text at level 3 took 62,169 cycles on three lanes (4.2 bytes a cycle), and 40 single-block frames of 8 KiB took 64,065 cycles (5.1 bytes a cycle). The executor itself gave these figures on lane 0.
 
@@ -250,9 +264,11 @@ We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text 
 
 The sequences decoder gives at most one sequence every two cycles, which bounds this text (12.5 bytes a sequence) at 6.25 bytes a cycle. Between two blocks of a long frame the next executor waits about 100 cycles, mostly for tail words that the next lane could not take while its decoders still read its compressed block from the same addresses.
 
+The oversized case took 30,147 cycles with no gaps or back-pressure. Lane 1 takes both kept four-stream blocks among its four units and made 8,019 lookups in 13,796 cycles with ``huf_active``. The wide region keeps its block near one lookup a cycle, and the region of one word holds the other to about one every two cycles, because engine B then waits for the executor to read engine A's stream.
+
 What is not built
 ^^^^^^^^^^^^^^^^^
 
-- A block with ``lit_oversized`` is reported as corrupt instead of being decoded in phase 4.
+- A compressed block with raw literals that overflow the literal buffer, or with Huffman literals that leave no room for a region, is reported as corrupt (``lit_oversized``).
 - The output port reads every word back from the history ring, a few cycles after it is written, instead of taking it from the executor's write port.
 - Offsets are checked against 8,192 bytes, not against the frame's own window size.

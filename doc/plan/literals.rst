@@ -1,7 +1,7 @@
 Literals section decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The literals section decoder (``zdec_lit_decoder``) turns the literals section of one compressed block into plain literals in the literal buffer, from byte 0, written as whole 64-bit words. The section begins at byte 0 of the history ring, where the block writer has put the block. The format is that of "Zstandard Compression and the 'application/zstd' Media Type", sections 3.1.1.3.1 (Literals Section), 4.2 (Huffman Coding) and 4.1.1 (FSE Table Description).
+The literals section decoder (``zdec_lit_decoder``) turns the literals section of one compressed block into plain literals in the literal buffer, from byte 0, written as whole 64-bit words. The section begins at byte 0 of the history ring, where the block writer has put the block. An oversized block keeps its Huffman streams instead and has them decoded into a circular region while the executor runs (see Oversized blocks). The format is that of "Zstandard Compression and the 'application/zstd' Media Type", sections 3.1.1.3.1 (Literals Section), 4.2 (Huffman Coding) and 4.1.1 (FSE Table Description).
 
 The unit is built from five modules:
 
@@ -21,7 +21,7 @@ After ``start`` the decoder reads word 0 of the history ring and decodes the sec
 - Compressed literals read their Huffman tree description. A header byte of 128 or more gives direct 4-bit weights, about one weight a cycle. A smaller header byte gives FSE-compressed weights, decoded by ``zdec_huf_fse_weights``. It reads one normalized count in three cycles, spreads the symbols at one table entry a cycle, computes each entry's bits and baseline in two cycles, and then decodes one weight a cycle. Its decoding table (64 entries of 16 bits, with the symbol in bits 12:9, the number of bits in 8:6 and the baseline in 5:0) is written in whole words into rows 0 to 15 of Huffman table bank 0, which is free until the Huffman table is built. The two states alternate, and each reads its next table entry while the other one steps. A state that cannot step reads its entry again, because the macro output is valid for one cycle only. The last weight is then computed from the sum of the others.
 - Treeless literals wait for the inherited weights (``huf_imp_done``).
 
-The table builder then fills the Huffman table, and the two stream engines decode the streams. With four streams, engine A decodes stream 1 and then stream 3, and engine B decodes stream 2 and then stream 4 (numbered as in the format). Each engine gets both of its streams at its start, and reads the last word of its second stream as soon as every word of its first one is in its window. A single stream is decoded by engine A alone. ``done`` is a pulse when the last literal word has been written, and ``hist_free`` rises with it.
+The table builder then fills the Huffman table, and the two stream engines decode the streams. With four streams, engine A decodes stream 1 and then stream 3, and engine B decodes stream 2 and then stream 4 (numbered as in the format). Each engine gets both of its streams at its start, and reads the last word of its second stream as soon as every word of its first one is in its window. A single stream is decoded by engine A alone. ``done`` is a pulse when the last literal word has been written, or when the streams of an oversized block are kept, and ``hist_free`` rises with it.
 
 The slow steps (header, direct weights, FSE weights, jump table) read bytes through a one-word cache in front of the history-ring port. The cache is cleared at every ``start``.
 
@@ -44,7 +44,7 @@ Each engine keeps two aligned history-ring words in its window and one prefetche
 
 At the end of a stream the bit pointer must stand exactly on the first bit of the stream, with every word of the stream consumed. Anything else is a corrupt section.
 
-We measured 0.992 lookups a cycle over the four-stream cases of the testbench with full grants (39,534 lookups in 39,856 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
+We measured 0.992 lookups a cycle over the four-stream cases of the testbench that are not kept, with full grants (43,978 lookups in 44,314 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
 
 Huffman table
 ^^^^^^^^^^^^^
@@ -76,7 +76,75 @@ Literal buffer words
 
 Each engine collects its literals into an aligned 64-bit word and hands the word over when its last byte is filled or its stream ends. A word that holds only bytes of its own stream is queued for the literal buffer at once. A word shared with a neighbouring stream (four-stream sizes that are not a multiple of 32) is partial, and goes into a merge table of four entries instead, where the bytes of both streams are collected. The merge table is written out after the last stream. At most four words can be partial, namely those that contain the stream boundaries at 1, 2 and 3 segments and the last word. The bytes of the last word beyond ``lit_size`` are undefined.
 
-The writer has a queue of four words and an output register that drives ``lb_req``, ``lb_addr`` and ``lb_wdata``. The decoder never reads the literal buffer.
+The writer has a queue of four words and an output register that drives ``lb_req``, ``lb_addr`` and ``lb_wdata``. The decoder reads the literal buffer only for the kept streams of an oversized block.
+
+Oversized blocks
+^^^^^^^^^^^^^^^^
+
+A compressed or treeless section is oversized when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192, so that its literals and the sequences section do not fit the literal buffer together (review finding R6). The compressed block itself always fits, so we keep the Huffman streams as they are and decode them after ``done``, while the sequences decoder and the executor run. RLE literals never need this, and raw literals are not kept (see Errors). Such blocks are not rare. libzstd writes one whenever an 8 KiB block is mostly literals, and every compressed block of 256 KiB of skewed random bytes was oversized at levels 1 and 3, while no block of 256 KiB of our generated log text was.
+
+The decision is taken after the jump table, once the stream boundaries are known and checked. The decoder copies history words ``floor(sb / 8)`` to ``k = floor((seq_offset - 1) / 8)`` to the same addresses of the literal buffer, where ``sb`` is the first byte after the tree description, so the jump table is kept with the streams. The copy goes through the raw copy path without realignment. When the last word is written, ``done`` is given with ``lit_deferred`` set and ``hist_free`` high, and ``lit_seq_base`` replaces ``lit_base`` for the sequences decoder. The history ring is not read again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Literal buffer words
+     - Content
+   * - below ``floor(sb / 8)``
+     - unused, at most 16 words
+   * - ``floor(sb / 8)`` to ``k``
+     - kept streams, at their history ring addresses
+   * - ``k + 1`` to ``k + R``
+     - literal region of ``R`` words
+   * - from ``k + 1 + R``
+     - sequence bitstream, then the record queue
+
+The sequences decoder needs its bitstream and at least four record words above ``lit_base``. Its header is not parsed yet, so we bound the bitstream from the start of the sequences section, at ``w = floor((block_size - 1) / 8) - floor(seq_offset / 8) + 1`` words. The room left for the region is
+
+.. code-block:: none
+
+   room = 1024 - (k + 1) - w - 4 = 1019 - k - w
+
+and the region takes the largest power of two ``R`` that is not above it, so that the executor and the writer find a slot with a mask and one adder. ``lit_seq_base`` is ``8 * (k + 1 + R)``. Since ``k + w`` is at most ``floor((block_size - 1) / 8) + 1``, every block of up to 8,144 bytes leaves a room of at least one word. A larger oversized block can leave none. It is then decoded as any other block and reported with ``lit_oversized``.
+
+The oversized block of the top-level test has 4,581 bytes: a literals section of 1,102 bytes for 5,192 literals in four streams and a sequences section of 3,479 bytes. Its streams are kept in words 8 to 137, ``w`` is 436 and the room is 446 words, so the region has 256 words (2 KiB) from word 138 and the sequences decoder starts at byte 3,152.
+
+The two engines then decode the kept streams as for any block, engine A streams 1 and 3 and engine B streams 2 and 4, but read them from the literal buffer. On the decoder's literal buffer port a write goes first and the two engines' reads take turns. Literal word ``i`` goes to word ``k + 1 + (i mod R)``. A word shared by two streams is merged in the writer as before, but it is queued as soon as both parts are in, not after the last stream.
+
+These rules keep the region consistent.
+
+- Word ``i`` is written only when ``i < lit_words_taken + R``, where ``lit_words_taken`` counts the literal words that the executor has read back. A word that may not be written yet stays in its engine, which stops at its next word. The engine on the lower stream can therefore always go on.
+- ``lit_words_ready`` is the lowest literal word not yet written, and the executor reads word ``i`` only when ``i < lit_words_ready``. Since the engines write out of order, the decoder takes the minimum over the words held by both engines, the merge table, the write queue and the output register. The minimum is formed in three register stages from one snapshot, so it lags the writes by three cycles and never runs ahead of them.
+- The decoder stays busy after its last write until ``lit_words_ready`` has reached ``ceil(lit_size / 8)``, because its clock stops once it is idle.
+
+The lowest word not yet written is always allowed once the executor has read every word below it, and the executor needs nothing more from the decoder to do so. A region of one word is therefore free of deadlock, only slow. With a wide region the engines make about one lookup a cycle (0.989 on 5,192 literals with a region of 256 words and full grants). A region shorter than a stream holds engine B until the executor has read engine A's stream, and the rate falls towards one lookup every two cycles (0.503 with a region of one word).
+
+With ``lit_deferred`` set, ``lit_error`` can rise after ``done``, when an engine finds a corrupt stream. The decoder then stops both engines, drops the words they still hold and goes idle. ``cancel``, which the lane drives with its unit error, does the same. Before ``done`` the decoder ignores ``cancel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``cancel``
+     - in
+     - stop the decoding of kept streams
+   * - ``lit_deferred``
+     - out
+     - set with ``done`` when the streams are kept, held until the next ``start``
+   * - ``lit_seq_base``
+     - out
+     - ``lit_base`` for the sequences decoder when ``lit_deferred`` is set
+   * - ``lit_region_base``, ``lit_region_mask``
+     - out
+     - first word of the region, and ``R - 1``
+   * - ``lit_words_ready``
+     - out
+     - literal words that the executor may read, counted from word 0 of the literals
+   * - ``lit_words_taken``
+     - in
+     - literal words that the executor has read back
 
 Entropy state
 ^^^^^^^^^^^^^
@@ -124,7 +192,7 @@ Errors
 - a Huffman stream with an end marker of zero, or one that does not end exactly on its first bit,
 - treeless literals in a first unit or without a valid inherited table of at least two symbols.
 
-``lit_oversized`` is set with ``done`` for raw and Huffman literals when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192, that is when the literals and the sequences section together do not fit in the literal buffer. The literals are still decoded.
+``lit_oversized`` is set with ``done`` when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192 for raw literals, or for Huffman literals that leave no room for a region. The literals are still decoded. Raw literals can be oversized only in a block of at least 8,187 bytes, through the rounding of their size.
 
 Size and timing
 ^^^^^^^^^^^^^^^
@@ -147,20 +215,42 @@ We synthesized the unit once on its own with the ASAP7 LVT libraries at the SS c
 
 The largest parts are the weight buffer (1,024 flip-flops with its write decode and two 256-to-1 read selections), the FSE weight decoder, the two stream engines (each with a 128-to-1 selection of 11 bits) and the writer's queue and merge table. The unit alone is about the size that the plan gives for a whole lane (28,000 instances), so the lane estimate must be revised.
 
+Those figures predate the oversized path. To see what it costs, we synthesized the unit before and after it with the SS libraries of all three thresholds, the same constraints and the estimate of the layout that synthesis makes, without placement. The cost is about 7% of cells. The new minimum over the lowest words is among the longest paths of the unit but not the longest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without oversized path
+     - With oversized path
+   * - cells
+     - 23,049
+     - 24,594
+   * - registers
+     - 4,915
+     - 5,153
+   * - cell area
+     - 4,571 um2
+     - 4,829 um2
+   * - setup slack, estimated
+     - +2 ps
+     - +1 ps
+
 Not built
 ^^^^^^^^^
 
-- The deferred decoding of an oversized block in phase 4 (review finding R6) is not built.
-- The decoder does not read the literal buffer, so ``lb_rvalid`` and ``lb_rdata`` are unused.
+- Raw literals of an oversized block are not kept, and a Huffman section that leaves no room for a region is not deferred. Both are reported with ``lit_oversized``.
 
 Verification
 ^^^^^^^^^^^^
 
-The unit testbench ``tb/unit/lit_tb.sv`` drives the decoder with its own history-ring and literal-buffer models and checks every case against a reference decoder in Python (``tb/unit/lit_cases.py``), which also writes the cases into ``tests/cases/unit_lit``. The cases are sections from our own raw, RLE and Huffman writers (direct weights, one and four streams, treeless with an import, an own tree that must drop an import, sizes not a multiple of 32, corrupt sections) and real blocks from the Python ``zstandard`` package (FSE weights, one and four streams, treeless blocks that inherit the table of the previous block). The reference decoder is checked by round trips through our writer and by the fact that the literals of a real block must appear in order in the block's input.
+The unit testbench ``tb/unit/lit_tb.sv`` drives the decoder with its own history-ring and literal-buffer models and checks every case against a reference decoder in Python (``tb/unit/lit_cases.py``), which also writes the cases into ``tests/cases/unit_lit``. The cases are sections from our own raw, RLE and Huffman writers (direct weights, one and four streams, treeless with an import, an own tree that must drop an import, sizes not a multiple of 32, corrupt sections, oversized sections) and real blocks from the Python ``zstandard`` package (FSE weights, one and four streams, treeless blocks that inherit the table of the previous block). The reference decoder is checked by round trips through our writer and by the fact that the literals of a real block must appear in order in the block's input.
 
 Every case runs twice. The first pass has random grants on both ports, gates the unit clock as the lane top does (open while ``busy``, for ``start``, imports and export reads, and in reset), and cuts every fifth case short with a reset before it runs in full. The second pass has full grants and a free clock, and measures the lookup rate.
 
 The testbench checks ``done`` and its outputs, that ``done`` lasts one cycle, every literal byte, that each literal-buffer word below ``roundup8(lit_size)`` is written exactly once and no other word at all, that the history ring is never written, ``hist_free``, ``busy`` after ``done``, the state flags, and every exported weight. The state is read as soon as it is ready, while the unit may still be decoding.
+
+Seven oversized sections are kept: the four-stream block of 5,192 literals with a region of 256 words, the same block with a corrupt last stream, a single stream of 1,000 literals right after it, regions of one and two words in blocks of 8,144 and 8,128 bytes, a treeless section, and a block of 8,160 bytes that leaves no room. For these the testbench plays the executor. It reads each literal word back from the region once ``lit_words_ready`` allows it, with random delays in the first pass, and checks every literal, ``lit_deferred``, ``lit_seq_base`` and the late ``lit_error``. It also checks that no region slot is written again before it has been read, that the kept words are exact copies written once, that nothing else is written, and that the engines read only kept words. In the first pass every second oversized section is stopped with ``cancel`` after a third of its words.
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +259,17 @@ The testbench checks ``done`` and its outputs, that ``done`` lasts one cycle, ev
      - Cases
      - Result
    * - fixed cases, both passes
-     - 42
-     - 84 passed, 0 failed
-   * - random sections (``--stress``, seeds 1 to 10), 116 of them corrupt
-     - 1,999
-     - 3,998 passed, 0 failed
-   * - lookups a cycle on four-stream sections, full grants
-     - 21
+     - 49
+     - 98 passed, 0 failed
+   * - random sections (``--stress 200``, seeds 1 to 10), 110 of them corrupt and 276 kept
+     - 2,000
+     - 4,000 passed, 0 failed
+   * - lookups a cycle on four-stream sections that are not kept, full grants
+     - 22
      - 0.992
+   * - lookups a cycle on kept sections, full grants, regions of 256, 64, 2 and 1 words
+     - 4
+     - 0.989, 0.974, 0.508, 0.503
 
 Run it from the top of the repository as follows. ``+corrupt=N`` changes one expected byte of case ``N`` and must make the run fail, and ``+only=N`` runs one case.
 
