@@ -232,8 +232,8 @@ The lane testbench joins three lanes in a ring, feeds them units in ring order w
      - abort units after two blocks, as a first unit and after a compressed block, and a frame whose first block reaches before the frame start, so that its later units are killed
      - 12
    * - oversized
-     - blocks whose literals and sequences overflow the literal buffer, written by the project's stream writer behind 8 KiB of history: the block of finding R6 with a treeless block behind it, a block of 8,142 bytes that leaves a region of one word, a single stream of 1,000 literals behind a raw block, and a corrupt kept stream whose frame is killed, followed by a valid frame
-     - 13
+     - blocks whose literals and sequences overflow the literal buffer, written by the project's stream writer behind 8 KiB of history: the block of finding R6 with a treeless block behind it, a block of 8,142 bytes that leaves a region of one word, a single stream of 1,000 literals behind a raw block, a corrupt kept stream whose frame is killed, a kill that reaches an oversized block, and a valid frame
+     - 15
 
 We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text at level 3 took 62,169 cycles on three lanes (4.2 bytes a cycle), and 40 single-block frames of 8 KiB took 64,065 cycles (5.1 bytes a cycle). The executor itself gave these figures on lane 0.
 
@@ -264,7 +264,7 @@ We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text 
 
 The sequences decoder gives at most one sequence every two cycles, which bounds this text (12.5 bytes a sequence) at 6.25 bytes a cycle. Between two blocks of a long frame the next executor waits about 100 cycles, mostly for tail words that the next lane could not take while its decoders still read its compressed block from the same addresses.
 
-The oversized case took 30,147 cycles with no gaps or back-pressure. Lane 1 takes both kept four-stream blocks among its four units and made 8,019 lookups in 13,796 cycles with ``huf_active``. The wide region keeps its block near one lookup a cycle, and the region of one word holds the other to about one every two cycles, because engine B then waits for the executor to read engine A's stream.
+The oversized case took 32,914 cycles with no gaps or back-pressure. Lane 1 takes the two kept four-stream blocks that decode in full among its five units and made 8,942 lookups in 14,735 cycles with ``huf_active``. The wide region keeps its block near one lookup a cycle, and the region of one word holds the other to about one every two cycles, because engine B then waits for the executor to read engine A's stream.
 
 What is not built
 ^^^^^^^^^^^^^^^^^

@@ -250,7 +250,7 @@ Every case runs twice. The first pass has random grants on both ports, gates the
 
 The testbench checks ``done`` and its outputs, that ``done`` lasts one cycle, every literal byte, that each literal-buffer word below ``roundup8(lit_size)`` is written exactly once and no other word at all, that the history ring is never written, ``hist_free``, ``busy`` after ``done``, the state flags, and every exported weight. The state is read as soon as it is ready, while the unit may still be decoding.
 
-Seven oversized sections are kept: the four-stream block of 5,192 literals with a region of 256 words, the same block with a corrupt last stream, a single stream of 1,000 literals right after it, regions of one and two words in blocks of 8,144 and 8,128 bytes, a treeless section, and a block of 8,160 bytes that leaves no room. For these the testbench plays the executor. It reads each literal word back from the region once ``lit_words_ready`` allows it, with random delays in the first pass, and checks every literal, ``lit_deferred``, ``lit_seq_base`` and the late ``lit_error``. It also checks that no region slot is written again before it has been read, that the kept words are exact copies written once, that nothing else is written, and that the engines read only kept words. In the first pass every second oversized section is stopped with ``cancel`` after a third of its words.
+Seven oversized sections are kept: the four-stream block of 5,192 literals with a region of 256 words, the same block with a corrupt last stream, a single stream of 1,000 literals right after it, regions of one and two words in blocks of 8,144 and 8,128 bytes, a treeless section, and a block of 8,160 bytes that leaves no room. For these the testbench plays the executor. It reads each literal word back from the region once ``lit_words_ready`` allows it, with random delays in the first pass, and checks every literal, ``lit_deferred``, ``lit_seq_base`` and the late ``lit_error``. It also checks that no region slot is written again before it has been read, that the kept words are exact copies written once, that nothing else is written, and that the engines read only kept words. In the first pass every second oversized section is stopped with ``cancel`` after a third of its words, and two others are cut by a reset while their streams are decoded, before they run in full.
 
 .. list-table::
    :header-rows: 1

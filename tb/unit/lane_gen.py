@@ -387,6 +387,14 @@ def case_oversized(rng):
     builder.content_block(text.take(2000), "huffman", 4)
     add_builder_frame(case, frame, builder, broken=1)
     frame += 1
+
+    # a kill reaches the oversized block, which must stop its kept streams
+    builder = stream_writer.FrameBuilder()
+    builder.content_block(text.take(8192), "huffman", 4)
+    literals = oversized_literals(rng, 5192, 4, 0.4)
+    builder.sequences_block(literals, far_sequences(rng, 5192, 1000), "huffman", 4)
+    add_builder_frame(case, frame, builder, broken=0)
+    frame += 1
     add_zstd_frame(case, frame, log_text(rng, 9000), 3)
     return case
 

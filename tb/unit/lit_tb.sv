@@ -230,7 +230,8 @@ module lit_tb;
   endtask
 
   // a unit cut off by a reset, the next case must decode as if nothing had happened
-  task automatic reset_during_case(input int delay);
+  task automatic reset_during_case(input int delay, input bit in_phase_four);
+    int waited;
     load_case();
     step();
     start <= 1'b1;
@@ -238,6 +239,13 @@ module lit_tb;
     block_size <= 14'(size);
     step();
     start <= 1'b0;
+    waited = 0;
+    while (in_phase_four && !lit_deferred && waited < 100000) begin
+      step();
+      waited++;
+    end
+    if (in_phase_four && !lit_deferred)
+      problem("streams not kept before the reset");
     repeat (delay) step();
     rst_n <= 1'b0;
     repeat (2) step();
@@ -321,10 +329,6 @@ module lit_tb;
     int words;
     logic finished;
     problems = 0;
-    region_writes = 0;
-    region_problems = 0;
-    for (int w = 0; w < 1024; w++)
-      slot_unread[w] = 1'b0;
     lit_words_taken <= 11'd0;
     keep_first = expect_keep_first;
     keep_last = (expect_offset - 1) / 8;
@@ -332,7 +336,13 @@ module lit_tb;
     if (region_words < 1)
       region_words = 1;
     if (cut > 0)
-      reset_during_case(cut);
+      reset_during_case(cut, 1'b0);
+    else if (pass == 0 && expect_deferred && number % 2 == 0)
+      reset_during_case(1 + number % 50, 1'b1);
+    region_writes = 0;
+    region_problems = 0;
+    for (int w = 0; w < 1024; w++)
+      slot_unread[w] = 1'b0;
     load_case();
     active_cycles = 0;
     lookups = 0;
