@@ -56,7 +56,7 @@ module zdec_exec (
   input  logic [63:0] lb_rdata,
 
   // LITERALS DECODED IN PHASE 4
-  input  logic [10:0] lit_words_ready,    // literal words written so far
+  input  logic [10:0] lit_words_ready,    // words below it are in the region
   input  logic [9:0]  lit_region_base,
   input  logic [9:0]  lit_region_mask,
   output logic [10:0] lit_words_taken,

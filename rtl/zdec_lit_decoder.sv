@@ -506,6 +506,14 @@ module zdec_lit_decoder (
 
   // STREAM ENGINES
 
+  // kept streams of an oversized block, read from the literal buffer
+  logic        kept_read;
+  logic        kept_from_b;
+  logic        kept_take_a;
+  logic        kept_take_b;
+  logic        kept_tag_b;
+  logic        kept_prefer_b;
+
   logic        a_start;
   logic        b_start;
   logic [12:0] a_first;
@@ -674,12 +682,6 @@ module zdec_lit_decoder (
   logic        writer_lb_we;
   logic [9:0]  writer_lb_addr;
   logic [63:0] writer_lb_wdata;
-  logic        kept_read;
-  logic        kept_from_b;
-  logic        kept_take_a;
-  logic        kept_take_b;
-  logic        kept_tag_b;
-  logic        kept_prefer_b;
   logic [10:0] region_words;
   logic [10:0] region_limit;
   logic [10:0] word_total;
