@@ -44,7 +44,7 @@ Each engine keeps two aligned history-ring words in its window and one prefetche
 
 At the end of a stream the bit pointer must stand exactly on the first bit of the stream, with every word of the stream consumed. Anything else is a corrupt section.
 
-We measured 0.992 lookups a cycle over the four-stream cases of the testbench that are not kept, with full grants (43,978 lookups in 44,314 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
+We measured 0.992 lookups a cycle over the four-stream cases of the testbench that are not kept, with full grants (43,978 lookups in 44,313 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
 
 Huffman table
 ^^^^^^^^^^^^^

@@ -240,6 +240,8 @@ module lit_tb;
     step();
     start <= 1'b0;
     waited = 0;
+    if (in_phase_four && !first)
+      send_import(0);
     while (in_phase_four && !lit_deferred && waited < 100000) begin
       step();
       waited++;
