@@ -95,6 +95,7 @@ module zdec_lit_decoder (
     FLUSH,
     DRAIN,
     FINISH,
+    KEEP_COUNT,
     KEEP_PLAN,
     KEEP_FIT,
     KEEP_SIZE,
@@ -150,6 +151,7 @@ module zdec_lit_decoder (
 
   // KEPT STREAMS AND LITERAL REGION
   logic        keep;                      // literals and sequences do not fit the literal buffer together
+  logic        keep_refused;              // no room for a region, reported oversized
   logic [9:0]  keep_first;
   logic [9:0]  keep_last;
   logic [10:0] bitstream_words;           // bound from the section start, the header is not parsed here
@@ -785,7 +787,8 @@ module zdec_lit_decoder (
   logic [20:0] literal_space;
   logic        quiet;
 
-  assign keep = literal_space > 21'd8192;
+  // The sequences decoder needs the bitstream and four record words above the literals.
+  assign keep = ({1'b0, literal_round[13:3]} + {1'b0, bitstream_words}) > 12'd1020;
 
   always_comb begin
     for (int b = 0; b < 5; b++)
@@ -799,7 +802,7 @@ module zdec_lit_decoder (
             && (raw_outstanding == 3'd0) && !raw_formed && writer_idle;
   end
 
-  assign byte_want = (state == HEADER || state == RLE_BYTE || state == TREE || state == DIRECT
+  assign byte_want = (state == HEADER || state == RLE_BYTE || state == TREE || state == DIRECT || state == KEEP_COUNT
                       || state == JUMP);
 
   always_ff @(posedge clk) begin
@@ -842,6 +845,7 @@ module zdec_lit_decoder (
             state <= HEADER;
             hist_free <= 1'b0;
             lit_deferred <= 1'b0;
+            keep_refused <= 1'b0;
             header_known <= 1'b0;
             own_ready <= 1'b0;
             failed <= 1'b0;
@@ -912,6 +916,7 @@ module zdec_lit_decoder (
           seq_offset <= 14'(section_held);
           lit_rle <= (lit_type == LIT_RLE);
           literal_space <= literal_round + 21'(block_held) - section_held;
+          bitstream_words <= 11'(((block_held - 14'd1) >> 3) - 14'(section_held >> 3)) + 11'd1;
           byte_addr <= 13'(header_size);
           if (section_held > 21'(block_held) || regenerated > 20'd8192) begin
             failed <= 1'b1;
@@ -1111,7 +1116,8 @@ module zdec_lit_decoder (
               state <= DRAIN;
             end else if (keep) begin
               a_start <= 1'b0;
-              state <= KEEP_PLAN;
+              byte_addr <= 13'(streams_end);
+              state <= KEEP_COUNT;
             end else begin
               state <= STREAMS;
             end
@@ -1141,7 +1147,8 @@ module zdec_lit_decoder (
               huf_active <= 1'b0;
               state <= DRAIN;
             end else if (keep) begin
-              state <= KEEP_PLAN;
+              byte_addr <= 13'(streams_end);
+              state <= KEEP_COUNT;
             end else begin
               a_start <= 1'b1;
               b_start <= 1'b1;
@@ -1169,11 +1176,24 @@ module zdec_lit_decoder (
             state <= FINISH;
         end
 
+        // A section of no sequences needs no room above the literals, so its streams are decoded at once.
+        KEEP_COUNT: begin
+          if (cache_hit) begin
+            if (cache_byte == 8'd0) begin
+              a_start <= 1'b1;
+              b_start <= four_streams;
+              huf_active <= four_streams;
+              state <= STREAMS;
+            end else begin
+              state <= KEEP_PLAN;
+            end
+          end
+        end
+
         // The region takes what the kept streams, the bitstream and four record words leave over.
         KEEP_PLAN: begin
           keep_first <= streams_begin[12:3];
           keep_last <= 10'((streams_end - 14'd1) >> 3);
-          bitstream_words <= 11'(((block_held - 14'd1) >> 3) - (streams_end >> 3)) + 11'd1;
           state <= KEEP_FIT;
         end
 
@@ -1191,6 +1211,7 @@ module zdec_lit_decoder (
               region_words <= 11'd1 << b;
           // without room the block is decoded as usual and reported oversized
           if (keep_room[12] || keep_room == 13'd0) begin
+            keep_refused <= 1'b1;
             a_start <= 1'b1;
             b_start <= four_streams;
             huf_active <= four_streams;
@@ -1264,7 +1285,7 @@ module zdec_lit_decoder (
           finished <= 1'b1;
           hist_free <= 1'b1;
           lit_error <= failed;
-          lit_oversized <= !failed && !lit_rle && (literal_space > 21'd8192);
+          lit_oversized <= !failed && ((lit_type == LIT_RAW && literal_space > 21'd8192) || keep_refused);
           if (failed)
             lit_rle <= 1'b0;
           state <= IDLE;

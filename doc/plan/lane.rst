@@ -142,7 +142,7 @@ An oversized compressed block (review finding R6) has its literals decoded in ph
 - The decoder writes word ``i`` only when ``i < lit_words_taken + R``, where ``lit_words_taken`` counts the executor's literal reads that have returned. A word held back waits in its stream engine, so the engine on the lower stream goes on.
 - The decoder's reads of the kept streams wait behind its own writes on its literal buffer port.
 
-The executor needs nothing from the decoder but literals, which come in order, so the region cannot deadlock even at one word. A block whose kept streams and bitstream leave no room for the region (only possible above 8,144 bytes) is still reported with ``lit_oversized``.
+The executor needs nothing from the decoder but literals, which come in order, so the region cannot deadlock even at one word. A block whose kept streams and bitstream leave no room for the region (only possible above 8,144 bytes) is still reported with ``lit_oversized``. Since the literals decoder keeps every section whose sequences would not fit above its literals, ``seq_oversized`` is no longer raised by a valid block.
 
 Arbitration
 ^^^^^^^^^^^
@@ -232,8 +232,8 @@ The lane testbench joins three lanes in a ring, feeds them units in ring order w
      - abort units after two blocks, as a first unit and after a compressed block, and a frame whose first block reaches before the frame start, so that its later units are killed
      - 12
    * - oversized
-     - blocks whose literals and sequences overflow the literal buffer, written by the project's stream writer behind 8 KiB of history: the block of finding R6 with a treeless block behind it, a block of 8,142 bytes that leaves a region of one word, a single stream of 1,000 literals behind a raw block, a corrupt kept stream whose frame is killed, a kill that reaches an oversized block, and a valid frame
-     - 15
+     - blocks whose literals and sequences overflow the literal buffer, written by the project's stream writer behind 8 KiB of history: the block of finding R6 with a treeless block behind it, a block of 8,142 bytes that leaves a region of one word, a single stream of 1,000 literals behind a raw block, a corrupt kept stream whose frame is killed, a kill that reaches an oversized block, a block that fits in bytes but not with the four record words of the sequences decoder, libzstd blocks of 8,192 literals and no sequences, and a valid frame
+     - 20
 
 We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text at level 3 took 62,169 cycles on three lanes (4.2 bytes a cycle), and 40 single-block frames of 8 KiB took 64,065 cycles (5.1 bytes a cycle). The executor itself gave these figures on lane 0.
 
@@ -264,7 +264,7 @@ We measured the rate with no gaps or back-pressure. A 256 KiB frame of log text 
 
 The sequences decoder gives at most one sequence every two cycles, which bounds this text (12.5 bytes a sequence) at 6.25 bytes a cycle. Between two blocks of a long frame the next executor waits about 100 cycles, mostly for tail words that the next lane could not take while its decoders still read its compressed block from the same addresses.
 
-The oversized case took 32,914 cycles with no gaps or back-pressure. Lane 1 takes the two kept four-stream blocks that decode in full among its five units and made 8,942 lookups in 14,735 cycles with ``huf_active``. The wide region keeps its block near one lookup a cycle, and the region of one word holds the other to about one every two cycles, because engine B then waits for the executor to read engine A's stream.
+The oversized case took 50,830 cycles with no gaps or back-pressure. A kept block with a wide region decodes at about one lookup a cycle, as any other block. The block with a region of one word runs at about one every two cycles, because engine B then waits for the executor to read engine A's stream, and lane 1, which has it, made 17,090 lookups in 28,539 cycles with ``huf_active``.
 
 What is not built
 ^^^^^^^^^^^^^^^^^

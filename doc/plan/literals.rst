@@ -44,7 +44,7 @@ Each engine keeps two aligned history-ring words in its window and one prefetche
 
 At the end of a stream the bit pointer must stand exactly on the first bit of the stream, with every word of the stream consumed. Anything else is a corrupt section.
 
-We measured 0.992 lookups a cycle over the four-stream cases of the testbench that are not kept, with full grants (43,978 lookups in 44,313 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
+We measured 0.993 lookups a cycle over the four-stream cases of the testbench that are not kept, with full grants (52,170 lookups in 52,521 cycles with ``huf_active`` high), 0.993 to 0.995 on blocks that libzstd wrote from 8 KiB of log text (about 2,700 literals each), and 0.995 to 0.996 over the random sections. The loss is about 5 cycles at the start, while the first words arrive, and a few cycles at the end, so small sections lose more (0.94 for 300 literals, 0.69 for 37).
 
 Huffman table
 ^^^^^^^^^^^^^
@@ -81,9 +81,11 @@ The writer has a queue of four words and an output register that drives ``lb_req
 Oversized blocks
 ^^^^^^^^^^^^^^^^
 
-A compressed or treeless section is oversized when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192, so that its literals and the sequences section do not fit the literal buffer together (review finding R6). The compressed block itself always fits, so we keep the Huffman streams as they are and decode them after ``done``, while the sequences decoder and the executor run. RLE literals never need this, and raw literals are not kept (see Errors). Such blocks are not rare. libzstd writes one whenever an 8 KiB block is mostly literals, and every compressed block of 256 KiB of skewed random bytes was oversized at levels 1 and 3, while no block of 256 KiB of our generated log text was.
+The sequences decoder copies its bitstream word for word above the literals and needs four more words for its record queue. Its header is not parsed yet when the literals are decoded, so we bound the bitstream from the start of the sequences section, at ``w = floor((block_size - 1) / 8) - floor(seq_offset / 8) + 1`` words. A compressed or treeless section is oversized when ``ceil(lit_size / 8) + w`` exceeds 1,020 words and the first byte of the sequences section is not 0, that is when the section has sequences that would not fit above its literals (review finding R6). The compressed block itself always fits, so we keep the Huffman streams as they are and decode them after ``done``, while the sequences decoder and the executor run. A section of 8,192 literals and no sequences fills the buffer exactly and is decoded as usual. RLE literals never need this, and raw literals are not kept (see Errors).
 
-The decision is taken after the jump table, once the stream boundaries are known and checked. The decoder copies history words ``floor(sb / 8)`` to ``k = floor((seq_offset - 1) / 8)`` to the same addresses of the literal buffer, where ``sb`` is the first byte after the tree description, so the jump table is kept with the streams. The copy goes through the raw copy path without realignment. When the last word is written, ``done`` is given with ``lit_deferred`` set and ``hist_free`` high, and ``lit_seq_base`` replaces ``lit_base`` for the sequences decoder. The history ring is not read again.
+Such blocks are not rare. At level 19 libzstd wrote one for every 8 KiB block of 256 KiB of skewed random bytes over 30 or 200 symbols, and at level 3 for half of the blocks over 30 symbols, while none of 256 KiB of our generated log text was kept at levels 1, 3 and 19.
+
+The decision is taken after the jump table, once the stream boundaries are known and checked, and the first byte of the sequences section is read then. The decoder copies history words ``floor(sb / 8)`` to ``k = floor((seq_offset - 1) / 8)`` to the same addresses of the literal buffer, where ``sb`` is the first byte after the tree description, so the jump table is kept with the streams. The copy goes through the raw copy path without realignment. When the last word is written, ``done`` is given with ``lit_deferred`` set and ``hist_free`` high, and ``lit_seq_base`` replaces ``lit_base`` for the sequences decoder. The history ring is not read again.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +101,7 @@ The decision is taken after the jump table, once the stream boundaries are known
    * - from ``k + 1 + R``
      - sequence bitstream, then the record queue
 
-The sequences decoder needs its bitstream and at least four record words above ``lit_base``. Its header is not parsed yet, so we bound the bitstream from the start of the sequences section, at ``w = floor((block_size - 1) / 8) - floor(seq_offset / 8) + 1`` words. The room left for the region is
+The sequences decoder needs its bitstream and at least four record words above ``lit_base``, so with the bound ``w`` the room left for the region is
 
 .. code-block:: none
 
@@ -192,7 +194,7 @@ Errors
 - a Huffman stream with an end marker of zero, or one that does not end exactly on its first bit,
 - treeless literals in a first unit or without a valid inherited table of at least two symbols.
 
-``lit_oversized`` is set with ``done`` when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192 for raw literals, or for Huffman literals that leave no room for a region. The literals are still decoded. Raw literals can be oversized only in a block of at least 8,187 bytes, through the rounding of their size.
+``lit_oversized`` is set with ``done`` for raw literals when ``roundup8(lit_size) + block_size - seq_offset`` exceeds 8,192, and for an oversized Huffman section that leaves no room for a region. The literals are still decoded. Raw literals can be oversized only in a block of at least 8,187 bytes, through the rounding of their size.
 
 Size and timing
 ^^^^^^^^^^^^^^^
@@ -215,7 +217,7 @@ We synthesized the unit once on its own with the ASAP7 LVT libraries at the SS c
 
 The largest parts are the weight buffer (1,024 flip-flops with its write decode and two 256-to-1 read selections), the FSE weight decoder, the two stream engines (each with a 128-to-1 selection of 11 bits) and the writer's queue and merge table. The unit alone is about the size that the plan gives for a whole lane (28,000 instances), so the lane estimate must be revised.
 
-Those figures predate the oversized path. To see what it costs, we synthesized the unit before and after it with the SS libraries of all three thresholds, the same constraints and the estimate of the layout that synthesis makes, without placement. The cost is about 7% of cells. The new minimum over the lowest words is among the longest paths of the unit but not the longest.
+Those figures predate the oversized path. To see what it costs, we synthesized the unit before and after it with the SS libraries of all three thresholds, the same constraints and the estimate of the layout that synthesis makes, without placement. The cost is about 7% of cells. The latest path by this estimate now runs from the state register to the word address of the stream copy, and the minimum over the lowest words is close behind it.
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +227,16 @@ Those figures predate the oversized path. To see what it costs, we synthesized t
      - With oversized path
    * - cells
      - 23,049
-     - 24,594
+     - 24,770
    * - registers
      - 4,915
-     - 5,153
+     - 5,154
    * - cell area
      - 4,571 um2
-     - 4,829 um2
+     - 4,843 um2
    * - setup slack, estimated
      - +2 ps
-     - +1 ps
+     - +2 ps
 
 Not built
 ^^^^^^^^^
@@ -250,7 +252,7 @@ Every case runs twice. The first pass has random grants on both ports, gates the
 
 The testbench checks ``done`` and its outputs, that ``done`` lasts one cycle, every literal byte, that each literal-buffer word below ``roundup8(lit_size)`` is written exactly once and no other word at all, that the history ring is never written, ``hist_free``, ``busy`` after ``done``, the state flags, and every exported weight. The state is read as soon as it is ready, while the unit may still be decoding.
 
-Seven oversized sections are kept: the four-stream block of 5,192 literals with a region of 256 words, the same block with a corrupt last stream, a single stream of 1,000 literals right after it, regions of one and two words in blocks of 8,144 and 8,128 bytes, a treeless section, and a block of 8,160 bytes that leaves no room. For these the testbench plays the executor. It reads each literal word back from the region once ``lit_words_ready`` allows it, with random delays in the first pass, and checks every literal, ``lit_deferred``, ``lit_seq_base`` and the late ``lit_error``. It also checks that no region slot is written again before it has been read, that the kept words are exact copies written once, that nothing else is written, and that the engines read only kept words. In the first pass every second oversized section is stopped with ``cancel`` after a third of its words, and two others are cut by a reset while their streams are decoded, before they run in full.
+Eight sections are kept: the four-stream block of 5,192 literals with a region of 256 words, the same block with a corrupt last stream, a single stream of 1,000 literals right after it, regions of one and two words in blocks of 8,144 and 8,128 bytes, a treeless section, and 4,000 literals whose sequences fit in bytes but not with the four record words. Two more are not kept: a block of 8,160 bytes that leaves no room, and 8,192 literals with no sequences. For the kept sections the testbench plays the executor. It reads each literal word back from the region once ``lit_words_ready`` allows it, with random delays in the first pass, and checks every literal, ``lit_deferred``, ``lit_seq_base`` and the late ``lit_error``. It also checks that no region slot is written again before it has been read, that the kept words are exact copies written once, that nothing else is written, and that the engines read only kept words. In the first pass every second oversized section is stopped with ``cancel`` after a third of its words, and two others are cut by a reset while their streams are decoded, before they run in full.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +261,14 @@ Seven oversized sections are kept: the four-stream block of 5,192 literals with 
      - Cases
      - Result
    * - fixed cases, both passes
-     - 49
-     - 98 passed, 0 failed
-   * - random sections (``--stress 200``, seeds 1 to 10), 110 of them corrupt and 276 kept
+     - 51
+     - 102 passed, 0 failed
+   * - random sections (``--stress 200``, seeds 1 to 10), 110 of them corrupt and 60 kept
      - 2,000
      - 4,000 passed, 0 failed
    * - lookups a cycle on four-stream sections that are not kept, full grants
-     - 22
-     - 0.992
+     - 23
+     - 0.993
    * - lookups a cycle on kept sections, full grants, regions of 256, 64, 2 and 1 words
      - 4
      - 0.989, 0.974, 0.508, 0.503

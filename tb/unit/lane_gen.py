@@ -290,12 +290,17 @@ def far_sequences(rng, literal_count, count):
     return [(length, 3, rng.randrange(4000, 8000) + 3) for length in lengths]
 
 
-def kept_room(literals, sequences, streams):
-    """Room that an oversized block leaves for the literal region, None when it is not oversized."""
+def kept_room(literals, sequences, streams, by_bytes=True):
+    """Room that an oversized block leaves for the literal region, None when it is not oversized.
+
+    With by_bytes false, only blocks whose literals and sequences fit in bytes but not in words count.
+    """
     section, _ = stream_writer.encode_literals(literals, "huffman", None, streams)
     sequence_section, _ = stream_writer.encode_sequences(sequences, ("predefined",) * 3, None)
     block_size = len(section) + len(sequence_section)
-    if ((len(literals) + 7) & ~7) + len(sequence_section) <= 8192 or block_size > 8192:
+    words = (len(literals) + 7) // 8 + (block_size - 1) // 8 - len(section) // 8 + 1
+    over_bytes = ((len(literals) + 7) & ~7) + len(sequence_section) > 8192
+    if words <= 1020 or block_size > 8192 or over_bytes != by_bytes:
         return None
     return lit_cases.kept_plan(len(section), block_size)[0]
 
@@ -394,6 +399,28 @@ def case_oversized(rng):
     literals = oversized_literals(rng, 5192, 4, 0.4)
     builder.sequences_block(literals, far_sequences(rng, 5192, 1000), "huffman", 4)
     add_builder_frame(case, frame, builder, broken=0)
+    frame += 1
+
+    # literals and sequences that fit in bytes but leave fewer than four record words
+    for count in range(600, 1200, 10):
+        sequences = far_sequences(rng, 8192 - 3 * count, count)
+        size = 8176 - len(stream_writer.encode_sequences(sequences, ("predefined",) * 3, None)[0])
+        if size + 3 * count > 8192:
+            continue
+        literals = oversized_literals(rng, size, 4, 0.4)
+        sequences = far_sequences(rng, size, count)
+        if kept_room(literals, sequences, 4, by_bytes=False):
+            break
+    else:
+        raise SystemExit("no block needs the record words")
+    builder = stream_writer.FrameBuilder()
+    builder.content_block(text.take(8192), "huffman", 4)
+    builder.sequences_block(literals, sequences, "huffman", 4)
+    add_builder_frame(case, frame, builder)
+    frame += 1
+
+    # libzstd blocks of 8,192 literals and no sequences, which fill the buffer exactly
+    add_zstd_frame(case, frame, oversized_literals(rng, 3 * 8192, 40, 0.9), 3)
     frame += 1
     add_zstd_frame(case, frame, log_text(rng, 9000), 3)
     return case

@@ -593,6 +593,18 @@ def make_cases(rng, seed):
     add_kept("kept_treeless_2001", section, room=100, first=False, inherited=weights)
     section, _ = huffman_section(skewed(rng, 4444, 30, 0.6), True)
     add_kept("kept_no_room", section, room=0)
+
+    # 8,192 literals and no sequences fill the buffer exactly and are decoded at once
+    section, _ = huffman_section(skewed(rng, 8192, 60, 0.7), True)
+    add("literals_only_8192", section, tail=b"\x00")
+
+    # literals and sequences fit in bytes, but not with the bitstream words and four record words
+    section, _ = huffman_section(skewed(rng, 4000, 6, 0.5), True)
+    for tail in range(8192 - 4000, 0, -1):
+        bitstream_words = (len(section) + tail - 1) // 8 - len(section) // 8 + 1
+        if 500 + bitstream_words > 1020:
+            break
+    add_kept("kept_for_record_words", section, tail_size=tail)
     return cases
 
 
@@ -686,16 +698,19 @@ def expected(case):
     oversized = 0
     deferred = 0
     sequences_base = 0
-    if size is not None and rle is None and ((size + 7) & ~7) + len(block) - end > 8192:
-        oversized = 1
-        huffman = (block[0] & 3) >= 2
-        if huffman:
-            room, region, sequences_base = kept_plan(end, len(block))
-            if room >= 1:
-                oversized = 0
-                deferred = 1
-        if error:
-            oversized = 0
+    if size is not None and rle is None:
+        if (block[0] & 3) >= 2:
+            # kept when the sequences decoder would lack room, unless the section has no sequences
+            bitstream_words = (len(block) - 1) // 8 - end // 8 + 1
+            count = block[end] if end < len(block) else 0
+            if (size + 7) // 8 + bitstream_words > 1020 and count != 0:
+                room, region, sequences_base = kept_plan(end, len(block))
+                if room >= 1:
+                    deferred = 1
+                elif not error:
+                    oversized = 1
+        elif not error and ((size + 7) & ~7) + len(block) - end > 8192:
+            oversized = 1
     if deferred and not error:
         streams_begin = kept_streams_begin(block)
     return {"error": error, "literals": literals, "rle": rle, "end": end, "state": state,
