@@ -142,7 +142,7 @@ An oversized compressed block (review finding R6) has its literals decoded in ph
 - The decoder writes word ``i`` only when ``i < lit_words_taken + R``, where ``lit_words_taken`` counts the executor's literal reads that have returned. A word held back waits in its stream engine, so the engine on the lower stream goes on.
 - The decoder's reads of the kept streams wait behind its own writes on its literal buffer port.
 
-The executor needs nothing from the decoder but literals, which come in order, so the region cannot deadlock even at one word. A block whose kept streams and bitstream leave no room for the region (only possible above 8,144 bytes) is still reported with ``lit_oversized``. Since the literals decoder keeps every section whose sequences would not fit above its literals, ``seq_oversized`` is no longer raised by a valid block.
+The executor needs nothing from the decoder but literals, which come in order, so the region cannot deadlock even at one word. A block whose kept streams and bitstream leave no room for the region (only possible above 8,144 bytes) is still reported with ``lit_oversized``. Since the literals decoder keeps every Huffman section whose sequences would not fit above its literals, ``seq_oversized`` is raised by a valid block only when its literals are raw, which needs a block of at least 8,153 bytes.
 
 Arbitration
 ^^^^^^^^^^^
@@ -269,6 +269,6 @@ The oversized case took 50,830 cycles with no gaps or back-pressure. A kept bloc
 What is not built
 ^^^^^^^^^^^^^^^^^
 
-- A compressed block with raw literals that overflow the literal buffer, or with Huffman literals that leave no room for a region, is reported as corrupt (``lit_oversized``).
+- A compressed block with raw literals that overflow the literal buffer (``lit_oversized`` or ``seq_oversized``, from 8,153 bytes), or with Huffman literals that leave no room for a region (above 8,144 bytes), is reported as corrupt.
 - The output port reads every word back from the history ring, a few cycles after it is written, instead of taking it from the executor's write port.
 - Offsets are checked against 8,192 bytes, not against the frame's own window size.
