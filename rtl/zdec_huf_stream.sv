@@ -14,8 +14,10 @@ module zdec_huf_stream (
   input  logic [12:0] next_last_byte,
   input  logic [13:0] next_symbols,
   input  logic [13:0] next_out_base,
+  input  logic        cancel,             // stop at once, outstanding reads and the last word still complete
   output logic        busy,
   output logic        error,
+  output logic [9:0]  pending_word,       // lowest literal word not yet handed over
 
   // HISTORY RING READS
   output logic        rd_req,
@@ -290,7 +292,12 @@ module zdec_huf_stream (
         end
       end
 
-      if (finish) begin
+      if (cancel) begin
+        active <= 1'b0;
+        has_next <= 1'b0;
+        symbols_left <= 14'd0;
+        fetch_left <= 11'd0;
+      end else if (finish) begin
         error <= error | finish_error;
         if (!has_next) begin
           active <= 1'b0;
@@ -322,5 +329,6 @@ module zdec_huf_stream (
   end
 
   assign busy = active || (flights != 2'd0) || rd_req || wr_req;
+  assign pending_word = wr_req ? wr_addr : out_pos[12:3];
 
 endmodule
