@@ -190,6 +190,7 @@ module zdec_huf_fse_weights (
   // HIGHEST SET BIT OF THE STATE NUMBER
   logic [2:0] spread_high;
   logic [2:0] spread_bits;
+  logic [15:0] spread_entry;
 
   always_comb begin
     spread_high = 3'd0;
@@ -198,6 +199,9 @@ module zdec_huf_fse_weights (
         spread_high = 3'(b);
     spread_bits = log - spread_high;
   end
+
+  // the scaled state lies in [size, 2 * size), so dropping its top bit subtracts the size
+  assign spread_entry = {3'd0, spread_symbol_held, spread_bits, 6'((spread_state_held << spread_bits) & (table_size - 7'd1))};
 
   // MARKER OF THE LAST BYTE
   logic [3:0] marker_bits;
@@ -430,13 +434,15 @@ module zdec_huf_fse_weights (
         end
 
         STATES_WRITE: begin
-          // the scaled state lies in [size, 2 * size), so dropping its top bit subtracts the size
-          table_words[16*position[1:0] +: 16] <= {3'd0, spread_symbol_held, spread_bits,
-                                                  6'((spread_state_held << spread_bits) & (table_size - 7'd1))};
+          // Constant slots, because Yosys writes a variable part-select on the left as a
+          // negative-base select, which Verilator evaluates with a base of zero.
+          for (int slot = 0; slot < 3; slot++) begin
+            if (position[1:0] == 2'(slot))
+              table_words[16*slot +: 16] <= spread_entry;
+          end
           write_pending <= (position[1:0] == 2'd3);
           write_row <= position[5:2];
-          write_data <= {3'd0, spread_symbol_held, spread_bits,
-                         6'((spread_state_held << spread_bits) & (table_size - 7'd1)), table_words};
+          write_data <= {spread_entry, table_words};
           next_state[spread_symbol_held] <= spread_state_held + 7'd1;
           position <= position + 7'd1;
           state <= STATES;

@@ -206,8 +206,12 @@ module zdec_huf_table_builder (
               end
             end else begin
               rank_next[held_weight] <= held_entry + 12'd1;
-              if (held_entry[1:0] != 2'd3)
-                single_word[16*held_entry[1:0] +: 16] <= table_entry;
+              // Constant slots, because Yosys writes a variable part-select on the left as a
+              // negative-base select, which Verilator evaluates with a base of zero.
+              for (int slot = 0; slot < 3; slot++) begin
+                if (held_entry[1:0] == 2'(slot))
+                  single_word[16*slot +: 16] <= table_entry;
+              end
               if (held_entry[1:0] == 2'd3) begin
                 table_we <= 1'b1;
                 table_addr <= held_entry[10:2];

@@ -227,8 +227,13 @@ module zdec_xxh (
   // FRAME END, TAIL AND LENGTH
   always_comb begin
     tail_words = {64'd0, collect[2], collect[1], collect[0]};
+    // Constant slots, because Yosys writes a variable part-select on the left as a
+    // negative-base select, which Verilator evaluates with a base of zero.
     if (!full_word || collect_count != 2'd3) begin
-      tail_words[64*collect_count +: 64] = in_data;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (collect_count == 2'(slot))
+          tail_words[64*slot +: 64] = in_data;
+      end
     end
     if (stripe_done) begin
       tail_bytes = '0;
