@@ -17,6 +17,15 @@ module zdec_lit_decoder (
   output logic        lit_oversized,
   output logic        hist_free,
 
+  // DEFERRED LITERALS
+  input  logic        cancel,
+  output logic        lit_deferred,       // with done: the streams are kept and decoded from here on
+  output logic [13:0] lit_seq_base,       // first literal buffer byte left to the sequences section
+  output logic [9:0]  lit_region_base,
+  output logic [9:0]  lit_region_mask,
+  output logic [10:0] lit_words_ready,
+  input  logic [10:0] lit_words_taken,
+
   // HUFFMAN STATE
   output logic        huf_state_ready,
   output logic        huf_state_valid,
@@ -85,7 +94,17 @@ module zdec_lit_decoder (
     STREAMS,
     FLUSH,
     DRAIN,
-    FINISH
+    FINISH,
+    KEEP_COUNT,
+    KEEP_PLAN,
+    KEEP_FIT,
+    KEEP_SIZE,
+    KEEP_COPY,
+    KEEP_WRITE,
+    DEFER_NEXT,
+    DEFER_STREAM,
+    DEFER_FLUSH,
+    DEFER_STOP
   } state_t;
 
   state_t state;
@@ -129,6 +148,14 @@ module zdec_lit_decoder (
   logic [13:0] b_next_base;
   logic        a_busy_before;
   logic        b_busy_before;
+
+  // KEPT STREAMS AND LITERAL REGION
+  logic        keep;                      // literals and sequences do not fit the literal buffer together
+  logic        keep_refused;              // no room for a region, reported oversized
+  logic [9:0]  keep_first;
+  logic [9:0]  keep_last;
+  logic [10:0] bitstream_words;           // bound from the section start, the header is not parsed here
+  logic [12:0] keep_room;
 
   // BYTE READS THROUGH A ONE-WORD CACHE
 
@@ -183,9 +210,9 @@ module zdec_lit_decoder (
         take_cache = 1'b1;
       else if (raw_want)
         take_raw = 1'b1;
-      else if (a_rd_req && !(b_rd_req && prefer_b))
+      else if (a_rd_req && !lit_deferred && !(b_rd_req && prefer_b))
         take_a = 1'b1;
-      else if (b_rd_req)
+      else if (b_rd_req && !lit_deferred)
         take_b = 1'b1;
     end
   end
@@ -481,6 +508,14 @@ module zdec_lit_decoder (
 
   // STREAM ENGINES
 
+  // kept streams of an oversized block, read from the literal buffer
+  logic        kept_read;
+  logic        kept_from_b;
+  logic        kept_take_a;
+  logic        kept_take_b;
+  logic        kept_tag_b;
+  logic        kept_prefer_b;
+
   logic        a_start;
   logic        b_start;
   logic [12:0] a_first;
@@ -495,6 +530,8 @@ module zdec_lit_decoder (
   logic        b_busy;
   logic        a_error;
   logic        b_error;
+  logic [9:0]  a_pending;
+  logic [9:0]  b_pending;
   logic        a_wr_req;
   logic [9:0]  a_wr_addr;
   logic [63:0] a_wr_data;
@@ -519,13 +556,15 @@ module zdec_lit_decoder (
     .next_last_byte  (a_next_last),
     .next_symbols    (a_next_symbols),
     .next_out_base   (a_next_base),
+    .cancel     (state == DEFER_STOP),
     .busy       (a_busy),
     .error      (a_error),
+    .pending_word (a_pending),
     .rd_req     (a_rd_req),
     .rd_addr    (a_rd_addr),
-    .rd_take    (take_a),
-    .rd_valid   (hist_rvalid && read_tag == TAG_A),
-    .rd_data    (hist_rdata),
+    .rd_take    (lit_deferred ? kept_take_a : take_a),
+    .rd_valid   (lit_deferred ? (lb_rvalid && !kept_tag_b) : (hist_rvalid && read_tag == TAG_A)),
+    .rd_data    (lit_deferred ? lb_rdata : hist_rdata),
     .slot       (!slot_b),
     .issue      (a_issue),
     .index      (a_index),
@@ -550,13 +589,15 @@ module zdec_lit_decoder (
     .next_last_byte  (b_next_last),
     .next_symbols    (b_next_symbols),
     .next_out_base   (b_next_base),
+    .cancel     (state == DEFER_STOP),
     .busy       (b_busy),
     .error      (b_error),
+    .pending_word (b_pending),
     .rd_req     (b_rd_req),
     .rd_addr    (b_rd_addr),
-    .rd_take    (take_b),
-    .rd_valid   (hist_rvalid && read_tag == TAG_B),
-    .rd_data    (hist_rdata),
+    .rd_take    (lit_deferred ? kept_take_b : take_b),
+    .rd_valid   (lit_deferred ? (lb_rvalid && kept_tag_b) : (hist_rvalid && read_tag == TAG_B)),
+    .rd_data    (lit_deferred ? lb_rdata : hist_rdata),
     .slot       (slot_b),
     .issue      (b_issue),
     .index      (b_index),
@@ -592,6 +633,11 @@ module zdec_lit_decoder (
                     && ({1'b0, raw_outstanding} + {1'b0, writer_queued} < 4'd5);
   assign raw_pair = (state == RAW_TAIL) ? {64'd0, raw_previous} : {hist_rdata, raw_previous};
 
+  // The kept streams reuse the raw copy, word for word to the same addresses.
+  logic        keeping;
+
+  assign keeping = (state == KEEP_COPY);
+
   // Each read holds a credit until its word is queued, so the writer always has room for it.
   always_comb begin
     raw_push = raw_formed || (state == RAW_TAIL);
@@ -613,23 +659,87 @@ module zdec_lit_decoder (
         raw_read_left <= raw_read_left - 11'd1;
       end
       raw_outstanding <= raw_outstanding + {2'd0, take_raw}
-                         - {2'd0, raw_formed || (raw_arrival && raw_arrived == 10'd0)};
-      raw_formed <= raw_arrival && raw_arrived != 10'd0;
-      raw_formed_addr <= raw_arrived - 10'd1;
-      raw_formed_data <= 64'(raw_pair >> {header_size, 3'd0});
+                         - {2'd0, raw_formed || (raw_arrival && raw_arrived == 10'd0 && !keeping)};
+      raw_formed <= raw_arrival && (raw_arrived != 10'd0 || keeping);
+      raw_formed_addr <= keeping ? keep_first + raw_arrived : raw_arrived - 10'd1;
+      raw_formed_data <= keeping ? hist_rdata : 64'(raw_pair >> {header_size, 3'd0});
       if (raw_arrival) begin
         raw_previous <= hist_rdata;
         raw_arrived <= raw_arrived + 10'd1;
       end
       if (state == CHECK)
         raw_read_left <= {1'b0, raw_source_words};
+      if (state == KEEP_SIZE) begin
+        raw_read_addr <= keep_first;
+        raw_read_left <= {1'b0, keep_last - keep_first} + 11'd1;
+      end
     end
   end
 
   // LITERAL BUFFER WRITES
 
-  logic writer_flush;
-  logic writer_idle;
+  logic        writer_flush;
+  logic        writer_idle;
+  logic        writer_lb_req;
+  logic        writer_lb_we;
+  logic [9:0]  writer_lb_addr;
+  logic [63:0] writer_lb_wdata;
+  logic [10:0] region_words;
+  logic [10:0] region_limit;
+  logic [10:0] word_total;
+
+  // The engines read the kept streams on the same port, in turn, and a write always goes first.
+  assign kept_read = lit_deferred && (a_rd_req || b_rd_req) && !writer_lb_req;
+  assign kept_from_b = b_rd_req && (!a_rd_req || kept_prefer_b);
+  assign kept_take_a = kept_read && !kept_from_b && lb_gnt;
+  assign kept_take_b = kept_read && kept_from_b && lb_gnt;
+  assign lb_req = writer_lb_req || kept_read;
+  assign lb_we = writer_lb_req && writer_lb_we;
+  assign lb_addr = writer_lb_req ? writer_lb_addr : (kept_from_b ? b_rd_addr : a_rd_addr);
+  assign lb_wdata = writer_lb_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      kept_prefer_b <= 1'b0;
+    else if (kept_read && lb_gnt)
+      kept_prefer_b <= !kept_from_b;
+    if (kept_read && lb_gnt)
+      kept_tag_b <= kept_from_b;
+    region_limit <= lit_words_taken + region_words;
+  end
+
+  // WORDS READY FOR THE EXECUTOR
+  // The engines write out of order, so the executor gets the lowest word that is not yet written.
+  // The minimum is taken over three registered stages from one snapshot, which can only lag the writes.
+  logic [10:0] merge_lowest;
+  logic [10:0] queue_lowest;
+  logic [10:0] output_lowest;
+  logic [10:0] a_lowest;
+  logic [10:0] b_lowest;
+  logic [10:0] writer_lowest;
+  logic [10:0] engines_lowest;
+  logic        snapshot_valid;
+  logic        lowest_valid;
+
+  function automatic logic [10:0] lower(input logic [10:0] x, input logic [10:0] y);
+    return (x < y) ? x : y;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      snapshot_valid <= 1'b0;
+      lowest_valid <= 1'b0;
+      lit_words_ready <= 11'd0;
+    end else begin
+      snapshot_valid <= snapshot_valid || (state == DEFER_STREAM);
+      lowest_valid <= snapshot_valid;
+      lit_words_ready <= lowest_valid ? lower(writer_lowest, engines_lowest) : 11'd0;
+    end
+    a_lowest <= a_start ? {1'b0, a_base[12:3]} : (a_busy ? {1'b0, a_pending} : word_total);
+    b_lowest <= b_start ? {1'b0, b_base[12:3]} : (b_busy ? {1'b0, b_pending} : word_total);
+    writer_lowest <= lower(lower(merge_lowest, queue_lowest), output_lowest);
+    engines_lowest <= lower(a_lowest, b_lowest);
+  end
 
   zdec_lit_writer u_writer (
     .clk      (clk),
@@ -652,11 +762,20 @@ module zdec_lit_decoder (
     .b_take   (b_wr_take),
     .flush    (writer_flush),
     .idle     (writer_idle),
-    .lb_req   (lb_req),
-    .lb_we    (lb_we),
-    .lb_addr  (lb_addr),
-    .lb_wdata (lb_wdata),
-    .lb_gnt   (lb_gnt)
+    .deferred      (lit_deferred),
+    .discard       (state == DEFER_STOP),
+    .region_base   (lit_region_base),
+    .region_mask   (lit_region_mask),
+    .region_limit  (region_limit),
+    .word_total    (word_total),
+    .merge_lowest  (merge_lowest),
+    .queue_lowest  (queue_lowest),
+    .output_lowest (output_lowest),
+    .lb_req   (writer_lb_req),
+    .lb_we    (writer_lb_we),
+    .lb_addr  (writer_lb_addr),
+    .lb_wdata (writer_lb_wdata),
+    .lb_gnt   (writer_lb_req && lb_gnt)
   );
 
   // SECTION SEQUENCE
@@ -667,6 +786,9 @@ module zdec_lit_decoder (
   logic [20:0] literal_round;             // literals rounded up to whole words
   logic [20:0] literal_space;
   logic        quiet;
+
+  // The sequences decoder needs the bitstream and four record words above the literals.
+  assign keep = ({1'b0, literal_round[13:3]} + {1'b0, bitstream_words}) > 12'd1020;
 
   always_comb begin
     for (int b = 0; b < 5; b++)
@@ -680,7 +802,7 @@ module zdec_lit_decoder (
             && (raw_outstanding == 3'd0) && !raw_formed && writer_idle;
   end
 
-  assign byte_want = (state == HEADER || state == RLE_BYTE || state == TREE || state == DIRECT
+  assign byte_want = (state == HEADER || state == RLE_BYTE || state == TREE || state == DIRECT || state == KEEP_COUNT
                       || state == JUMP);
 
   always_ff @(posedge clk) begin
@@ -690,6 +812,7 @@ module zdec_lit_decoder (
       hist_free <= 1'b1;
       lit_error <= 1'b0;
       lit_oversized <= 1'b0;
+      lit_deferred <= 1'b0;
       lit_rle <= 1'b0;
       lit_size <= 14'd0;
       lit_rle_byte <= 8'd0;
@@ -721,6 +844,8 @@ module zdec_lit_decoder (
           if (start) begin
             state <= HEADER;
             hist_free <= 1'b0;
+            lit_deferred <= 1'b0;
+            keep_refused <= 1'b0;
             header_known <= 1'b0;
             own_ready <= 1'b0;
             failed <= 1'b0;
@@ -791,6 +916,7 @@ module zdec_lit_decoder (
           seq_offset <= 14'(section_held);
           lit_rle <= (lit_type == LIT_RLE);
           literal_space <= literal_round + 21'(block_held) - section_held;
+          bitstream_words <= 11'(((block_held - 14'd1) >> 3) - 14'(section_held >> 3)) + 11'd1;
           byte_addr <= 13'(header_size);
           if (section_held > 21'(block_held) || regenerated > 20'd8192) begin
             failed <= 1'b1;
@@ -988,6 +1114,10 @@ module zdec_lit_decoder (
               failed <= 1'b1;
               a_start <= 1'b0;
               state <= DRAIN;
+            end else if (keep) begin
+              a_start <= 1'b0;
+              byte_addr <= 13'(streams_end);
+              state <= KEEP_COUNT;
             end else begin
               state <= STREAMS;
             end
@@ -1010,12 +1140,15 @@ module zdec_lit_decoder (
             b_next_last <= 13'(streams_end - 14'd1);
             b_next_symbols <= last_segment;
             b_next_base <= segment_triple;
-            huf_active <= 1'b1;
+            huf_active <= !keep;
             if (jump[0] == 16'd0 || jump[1] == 16'd0 || jump[2] == 16'd0
                 || edge3 >= 18'(streams_end)) begin
               failed <= 1'b1;
               huf_active <= 1'b0;
               state <= DRAIN;
+            end else if (keep) begin
+              byte_addr <= 13'(streams_end);
+              state <= KEEP_COUNT;
             end else begin
               a_start <= 1'b1;
               b_start <= 1'b1;
@@ -1043,12 +1176,116 @@ module zdec_lit_decoder (
             state <= FINISH;
         end
 
+        // A section of no sequences needs no room above the literals, so its streams are decoded at once.
+        KEEP_COUNT: begin
+          if (cache_hit) begin
+            if (cache_byte == 8'd0) begin
+              a_start <= 1'b1;
+              b_start <= four_streams;
+              huf_active <= four_streams;
+              state <= STREAMS;
+            end else begin
+              state <= KEEP_PLAN;
+            end
+          end
+        end
+
+        // The region takes what the kept streams, the bitstream and four record words leave over.
+        KEEP_PLAN: begin
+          keep_first <= streams_begin[12:3];
+          keep_last <= 10'((streams_end - 14'd1) >> 3);
+          state <= KEEP_FIT;
+        end
+
+        KEEP_FIT: begin
+          keep_room <= 13'd1019 - 13'(keep_last) - 13'(bitstream_words);
+          state <= KEEP_SIZE;
+        end
+
+        KEEP_SIZE: begin
+          raw_source_words <= keep_last - keep_first + 10'd1;
+          lit_region_base <= keep_last + 10'd1;
+          region_words <= 11'd1;
+          for (int b = 1; b < 10; b++)
+            if (keep_room[b])
+              region_words <= 11'd1 << b;
+          // without room the block is decoded as usual and reported oversized
+          if (keep_room[12] || keep_room == 13'd0) begin
+            keep_refused <= 1'b1;
+            a_start <= 1'b1;
+            b_start <= four_streams;
+            huf_active <= four_streams;
+            state <= STREAMS;
+          end else begin
+            raw_active <= 1'b1;
+            state <= KEEP_COPY;
+          end
+        end
+
+        KEEP_COPY: begin
+          word_total <= 11'((regenerated + 20'd7) >> 3);
+          lit_region_mask <= 10'(region_words - 11'd1);
+          lit_seq_base <= 14'({1'b0, lit_region_base} + region_words) << 3;
+          if (raw_arrived == raw_source_words && raw_outstanding == 3'd0) begin
+            raw_active <= 1'b0;
+            state <= KEEP_WRITE;
+          end
+        end
+
+        KEEP_WRITE: begin
+          if (!raw_formed && writer_idle) begin
+            done <= 1'b1;
+            finished <= 1'b1;
+            hist_free <= 1'b1;
+            lit_error <= 1'b0;
+            lit_oversized <= 1'b0;
+            lit_deferred <= 1'b1;
+            huf_active <= four_streams;
+            state <= DEFER_NEXT;
+          end
+        end
+
+        // the streams go as for any block, two at a time, but from the literal buffer
+        DEFER_NEXT: begin
+          a_start <= 1'b1;
+          b_start <= four_streams;
+          state <= DEFER_STREAM;
+        end
+
+        DEFER_STREAM: begin
+          if (!a_start && !b_start) begin
+            // engine B keeps the error of an earlier section when a single stream leaves it idle
+            if (a_error || (four_streams && b_error)) begin
+              lit_error <= 1'b1;
+              state <= DEFER_STOP;
+            end else if (!a_busy && !b_busy) begin
+              writer_flush <= 1'b1;
+              state <= DEFER_FLUSH;
+            end
+          end
+        end
+
+        // the count of words ready settles three cycles after the last write, with the clock still running
+        DEFER_FLUSH: begin
+          if (!writer_flush && writer_idle && lit_words_ready == word_total) begin
+            huf_active <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        DEFER_STOP: begin
+          if (!a_busy && !b_busy && !a_start && !b_start && writer_idle) begin
+            huf_active <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
         FINISH: begin
           done <= 1'b1;
           finished <= 1'b1;
           hist_free <= 1'b1;
           lit_error <= failed;
-          lit_oversized <= !failed && !lit_rle && (literal_space > 21'd8192);
+          lit_oversized <= !failed && ((lit_type == LIT_RAW && literal_space > 21'd8192) || keep_refused);
           if (failed)
             lit_rle <= 1'b0;
           state <= IDLE;
@@ -1056,6 +1293,9 @@ module zdec_lit_decoder (
 
         default: state <= IDLE;
       endcase
+
+      if (cancel && (state == DEFER_NEXT || state == DEFER_STREAM || state == DEFER_FLUSH))
+        state <= DEFER_STOP;
 
       // engine errors count once the engine has run in this unit
       a_busy_before <= a_busy;
