@@ -26,7 +26,7 @@ set_load 3 [all_outputs]
 # pass a mux and a fan-out tree before its first register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set lane_inputs [get_ports {rst_n blk_valid blk_data* blk_bytes* blk_end blk_kind* blk_first blk_last blk_frame* blk_size* ring_in_valid ring_in_data* ring_in_kind* ring_out_ready out_ready}]
+set lane_inputs [get_ports {rst_n blk_valid blk_data* blk_bytes* blk_end blk_kind* blk_first blk_last blk_size* ring_in_valid ring_in_data* ring_in_kind* ring_out_ready out_ready}]
 set lane_outputs [get_ports {blk_ready ring_in_ready ring_out_valid ring_out_data* ring_out_kind* out_valid out_data* out_bytes* out_end out_error stat_*}]
 set_input_delay {*}$core -max 600 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs

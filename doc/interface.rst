@@ -316,10 +316,10 @@ Every lane port is driven from a register and every lane input is registered in 
      - in
      - 3
      - 0 compressed block, 1 raw block, 2 RLE block, 3 pass-through chunk, 4 abort
-   * - ``blk_first``, ``blk_last``, ``blk_frame``
+   * - ``blk_first``, ``blk_last``
      - in
-     - 1, 1, 8
-     - first unit of its frame, last unit of its frame, frame number
+     - 1, 1
+     - first unit of its frame, last unit of its frame
    * - ``blk_size``
      - in
      - 14
@@ -341,4 +341,4 @@ Every lane port is driven from a register and every lane input is registered in 
      - 32 each
      - performance counters
 
-The descriptor fields (``blk_kind`` to ``blk_size``) are constant over the beats of a unit. Every beat of a unit but the last carries 8 bytes. A compressed block carries its block content, a raw block its bytes, an RLE block its one byte (``blk_bytes`` 1) with its size on ``blk_size``, and a pass-through chunk 1 to 8,192 bytes of a skippable or software frame. An abort unit is one beat with no bytes and tells the lane that its frame ended inside a block. A lane returns exactly one unit on its output port for every unit it takes, in the order taken. A pass-through chunk comes back unchanged. An abort unit, a killed unit and a corrupt unit end with ``out_error`` set.
+The descriptor fields (``blk_kind``, ``blk_first``, ``blk_last`` and ``blk_size``) are constant over the beats of a unit. Every beat of a unit but the last carries 8 bytes. A compressed block carries its block content, a raw block its bytes, an RLE block its one byte (``blk_bytes`` 1) with its size on ``blk_size``, and a pass-through chunk 1 to 8,192 bytes of a skippable or software frame. An abort unit is one beat with no bytes and tells the lane that its frame ended inside a block. A lane returns exactly one unit on its output port for every unit it takes, in the order taken. A pass-through chunk comes back unchanged. An abort unit, a killed unit and a corrupt unit end with ``out_error`` set.

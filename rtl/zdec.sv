@@ -42,7 +42,7 @@ module zdec
   output logic [27:0]  scan_out
 );
 
-  localparam int GROUP_WIDTH = 64 + 4 + 1 + 3 + 1 + 1 + 1 + 2 + 8 + 14;
+  localparam int GROUP_WIDTH = 64 + 4 + 1 + 3 + 1 + 1 + 1 + 2 + 14;
   localparam int INFO_WIDTH = 2 + 1 + 64 + 1 + 32 + 1 + 1;
   localparam int UNIT_WIDTH = 2 + 1 + 1;
   localparam int RESULT_WIDTH = 1 + 20;
@@ -80,7 +80,6 @@ module zdec
   logic                   group_last;
   logic                   group_cut;
   logic [1:0]             group_tuser;
-  logic [7:0]             group_frame;
   logic [13:0]            group_size;
 
   // FRAME RECORDS
@@ -108,7 +107,6 @@ module zdec
   logic [2:0]             blk_kind;
   logic                   blk_first;
   logic                   blk_last;
-  logic [7:0]             blk_frame;
   logic [13:0]            blk_size;
 
   // UNIT RECORDS
@@ -213,15 +211,14 @@ module zdec
     .s_axis_tready         (s_axis_tready),
     .group_push            (group_push),
     .group_full            (group_full),
-    .group_data            (group_in[98:35]),
-    .group_bytes           (group_in[34:31]),
-    .group_end             (group_in[30]),
-    .group_kind            (group_in[29:27]),
-    .group_first           (group_in[26]),
-    .group_last            (group_in[25]),
-    .group_cut             (group_in[24]),
-    .group_tuser           (group_in[23:22]),
-    .group_frame           (group_in[21:14]),
+    .group_data            (group_in[90:27]),
+    .group_bytes           (group_in[26:23]),
+    .group_end             (group_in[22]),
+    .group_kind            (group_in[21:19]),
+    .group_first           (group_in[18]),
+    .group_last            (group_in[17]),
+    .group_cut             (group_in[16]),
+    .group_tuser           (group_in[15:14]),
     .group_size            (group_in[13:0]),
     .info_push             (info_push),
     .info_full             (info_full),
@@ -250,7 +247,7 @@ module zdec
 
   assign group_full = group_count == 2'd2;
   assign {group_data, group_bytes, group_end, group_kind, group_first, group_last, group_cut,
-          group_tuser, group_frame, group_size} = group_head;
+          group_tuser, group_size} = group_head;
 
   zdec_top_fifo #(
     .WIDTH (INFO_WIDTH),
@@ -286,7 +283,6 @@ module zdec
     .group_last      (group_last),
     .group_cut       (group_cut),
     .group_tuser     (group_tuser),
-    .group_frame     (group_frame),
     .group_size      (group_size),
     .blk_valid       (blk_valid),
     .blk_ready       (blk_ready),
@@ -296,7 +292,6 @@ module zdec
     .blk_kind        (blk_kind),
     .blk_first       (blk_first),
     .blk_last        (blk_last),
-    .blk_frame       (blk_frame),
     .blk_size        (blk_size),
     .unit_push       (unit_push),
     .unit_full       (unit_full),
@@ -344,7 +339,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[5]),
     .ring_in_ready    (ring_ready[5]),
@@ -381,7 +375,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[0]),
     .ring_in_ready    (ring_ready[0]),
@@ -418,7 +411,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[1]),
     .ring_in_ready    (ring_ready[1]),
@@ -455,7 +447,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[2]),
     .ring_in_ready    (ring_ready[2]),
@@ -492,7 +483,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[3]),
     .ring_in_ready    (ring_ready[3]),
@@ -529,7 +519,6 @@ module zdec
     .blk_kind         (blk_kind),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
-    .blk_frame        (blk_frame),
     .blk_size         (blk_size),
     .ring_in_valid    (ring_valid[4]),
     .ring_in_ready    (ring_ready[4]),

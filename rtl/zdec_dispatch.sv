@@ -18,7 +18,6 @@ module zdec_dispatch
   input  logic             group_last,
   input  logic             group_cut,
   input  logic [1:0]       group_tuser,
-  input  logic [7:0]       group_frame,
   input  logic [13:0]      group_size,
 
   // BLOCK PORTS OF THE LANES
@@ -30,7 +29,6 @@ module zdec_dispatch
   output logic [2:0]       blk_kind,
   output logic             blk_first,
   output logic             blk_last,
-  output logic [7:0]       blk_frame,
   output logic [13:0]      blk_size,
 
   // UNIT RECORDS FOR THE MERGE, IN DISPATCH ORDER
@@ -54,7 +52,6 @@ module zdec_dispatch
   logic [2:0]   held_kind;
   logic         held_first;
   logic [1:0]   held_tuser;
-  logic [7:0]   held_frame;
 
   logic         out_taken;
   logic         port_free;
@@ -74,7 +71,6 @@ module zdec_dispatch
   logic         load_cut;
   logic [2:0]   load_kind;
   logic [1:0]   load_tuser;
-  logic [7:0]   load_frame;
   logic [13:0]  load_size;
 
   assign out_taken = |(blk_valid & blk_ready);
@@ -104,7 +100,6 @@ module zdec_dispatch
     load_cut = group_cut;
     load_kind = group_kind;
     load_tuser = group_tuser;
-    load_frame = group_frame;
     load_size = group_size;
     group_pop = 1'b0;
 
@@ -119,7 +114,6 @@ module zdec_dispatch
       load_cut = 1'b0;
       load_kind = held_kind;
       load_tuser = held_tuser;
-      load_frame = held_frame;
     end else if (group_valid) begin
       if (total >= 5'd8) begin
         load_end = (is_pass && chunk_full) || (group_end && total == 5'd8);
@@ -172,7 +166,6 @@ module zdec_dispatch
         held_kind <= group_kind;
         held_first <= group_first;
         held_tuser <= group_tuser;
-        held_frame <= group_frame;
         flush_last <= group_last;
       end
 
@@ -197,7 +190,7 @@ module zdec_dispatch
   // Packed beats wait in a two-entry ring with the lane they go to. The
   // packing looks only at the queue's own count, and the lanes' ready, which
   // comes late from the far lanes, only moves the head into the port register.
-  localparam int QUEUE_WIDTH = LANE_BITS + 64 + 4 + 1 + 3 + 1 + 1 + 8 + 14;
+  localparam int QUEUE_WIDTH = LANE_BITS + 64 + 4 + 1 + 3 + 1 + 1 + 14;
 
   logic [QUEUE_WIDTH-1:0] queue [2];
   logic [QUEUE_WIDTH-1:0] queue_head;
@@ -230,8 +223,7 @@ module zdec_dispatch
 
   always_ff @(posedge clk) begin
     if (load) begin
-      queue[queue_write] <= {lane, load_data, load_bytes, load_end, load_kind, load_first, load_last, load_frame,
-                             load_size};
+      queue[queue_write] <= {lane, load_data, load_bytes, load_end, load_kind, load_first, load_last, load_size};
     end
   end
 
@@ -250,7 +242,7 @@ module zdec_dispatch
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      {blk_data, blk_bytes, blk_end, blk_kind, blk_first, blk_last, blk_frame, blk_size} <=
+      {blk_data, blk_bytes, blk_end, blk_kind, blk_first, blk_last, blk_size} <=
         queue_head[QUEUE_WIDTH-LANE_BITS-1:0];
     end
   end

@@ -18,7 +18,6 @@ module zdec_lane
   input  logic [2:0]  blk_kind,
   input  logic        blk_first,          // first unit of its frame
   input  logic        blk_last,           // last unit of its frame
-  input  logic [7:0]  blk_frame,
   input  logic [13:0] blk_size,           // regenerated size of an RLE block
 
   // RING IN, FROM THE PREVIOUS LANE

@@ -24,7 +24,6 @@ module zdec_parser
   output logic         group_last,
   output logic         group_cut,         // unit cut short by the end of the stream
   output logic [1:0]   group_tuser,
-  output logic [7:0]   group_frame,
   output logic [13:0]  group_size,
 
   // FRAME RECORDS TO THE STATUS STAGE
@@ -108,7 +107,6 @@ module zdec_parser
   logic [2:0]   unit_kind;
   logic         unit_last;
   logic [13:0]  unit_size;
-  logic [7:0]   frame_number;
   logic         truncated;
   logic         corrupt;
   logic         size_present;
@@ -378,7 +376,6 @@ module zdec_parser
   assign group_bytes = group_take;
   assign group_tuser = category == CATEGORY_DECODED ? PKT_DECODED
                        : category == CATEGORY_SKIPPABLE ? PKT_SKIPPABLE : PKT_SOFTWARE;
-  assign group_frame = frame_number;
   assign group_size = unit_size;
 
   // FRAME RECORD
@@ -434,7 +431,6 @@ module zdec_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      frame_number <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -618,7 +614,6 @@ module zdec_parser
         end
 
         FRAME_END: begin
-          frame_number <= frame_number + 1'b1;
           state <= IDLE;
         end
 

@@ -15,6 +15,13 @@ sdc = ["constraints/zdec_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/zdec_lane_shift.sdc"]
 
+# lane scan ports, the top's 30% less the wire to the lane
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.776]
+output_ns = [0.0, 0.776]
+
 # lane ports, derived from the top's wires between lanes
 [[timing.port]]
 name = ["*"]
@@ -46,3 +53,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane holds no reset synchronizer to bypass; the port keeps its test interface equal to the top's"

@@ -49,6 +49,7 @@ module zdec_tb;
   // DUT PORTS
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         reset_acted = 1'b0;
   logic         apb_pclk = 1'b0;
   logic         apb_presetn = 1'b0;
   logic [127:0] s_axis_tdata = '0;
@@ -440,7 +441,11 @@ module zdec_tb;
     end
 
     // OUTPUT STREAM
-    if (m_axis_tvalid && m_axis_tready)
+    // Outputs are judged only once the first reset has closed the ports,
+    // because a netlist powers up in any state.
+    if (!rst_n && low_edges > CLOSE_EDGES)
+      reset_acted = 1'b1;
+    if (reset_acted && m_axis_tvalid && m_axis_tready)
       check_output_beat();
 
     ready = 1'b1;

@@ -35,7 +35,7 @@ set macro_orientations {
 # South edge only, west to east, one group after the other.
 set pin_groups {
     control  {clk rst_n}
-    block    {blk_valid blk_ready blk_data* blk_bytes* blk_end blk_kind* blk_first blk_last blk_frame* blk_size*}
+    block    {blk_valid blk_ready blk_data* blk_bytes* blk_end blk_kind* blk_first blk_last blk_size*}
     ring_in  {ring_in_valid ring_in_ready ring_in_data* ring_in_kind*}
     output   {out_valid out_ready out_data* out_bytes* out_end out_error}
     ring_out {ring_out_valid ring_out_ready ring_out_data* ring_out_kind*}

@@ -33,7 +33,6 @@ module lane_tb;
   logic [2:0]  blk_kind [LANES];
   logic        blk_first [LANES];
   logic        blk_last [LANES];
-  logic [7:0]  blk_frame [LANES];
   logic [13:0] blk_size [LANES];
   logic        ring_valid [LANES];
   logic        ring_ready [LANES];
@@ -67,7 +66,6 @@ module lane_tb;
       .blk_kind         (blk_kind[n]),
       .blk_first        (blk_first[n]),
       .blk_last         (blk_last[n]),
-      .blk_frame        (blk_frame[n]),
       .blk_size         (blk_size[n]),
       .ring_in_valid    (ring_valid[(n + LANES - 1) % LANES]),
       .ring_in_ready    (ring_ready[(n + LANES - 1) % LANES]),
@@ -120,7 +118,6 @@ module lane_tb;
         blk_kind[lane] = descriptor[63:61];
         blk_first[lane] = descriptor[60];
         blk_last[lane] = descriptor[59];
-        blk_frame[lane] = descriptor[58:51];
         blk_size[lane] = descriptor[50:37];
         while (!blk_ready[lane])
           @(negedge clk);
