@@ -63,6 +63,21 @@ proc set_parasitics_model {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches, so that the driver
+# and load outside see one known pin. The buffers go in after placement,
+# beside their ports. Inputs under case analysis would be skipped, so the
+# test ports are set free for the insertion; the next stage reads the
+# constraints again. Clock ports get the root of their tree instead.
+proc buffer_all_ports {} {
+    foreach port {scan_en scan_mode} {
+        if {[get_ports -quiet $port] ne ""} {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    buffer_ports -inputs -outputs
+}
+
 # Sizing first keeps each cell's threshold, and a second pass may then swap
 # thresholds on the paths that still miss.
 proc repair_setup_keeping_vt {} {

@@ -18,6 +18,9 @@ stitch_scan_chains [list clk $scan_chains] $build/scan_chains.tsv
 # PLACEMENT WITH CHAINS
 global_placement -skip_io -incremental -timing_driven -density $place_density
 
+# PORT BUFFERS
+buffer_all_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
