@@ -18,10 +18,11 @@ ci: test-model bench-signoff ci-flow early-signoff
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-# The testbench, its design rules and the lock, at both levels.
+# The testbench, its design rules, coverage and the lock at both levels, and
+# the mutants of the lane.
 bench-signoff:
-	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_zdec
-	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_zdec_lane
+	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ci_zdec
+	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec_lane
 
 # Constraints and taps of both levels before routing.
 early-signoff: global-place-lane synth-top

@@ -109,3 +109,39 @@ and macros over the core, with the lanes counted as macros at the top.
      - 0
      - 0
      - 79.7%
+   * - 07
+     - lane
+     - 7a220d5
+     - GDS and views
+     - +13.1 / 0
+     - +0.7
+     - 1 (adjusted)
+     - 0
+     - 54.1%
+   * - 07
+     - top
+     - 7a220d5
+     - GDS
+     - +17.2 / 0
+     - +4.7
+     - not kept
+     - 0
+     - 79.8%
+   * - 08
+     - lane
+     - 57c1317
+     - GDS and views
+     - +23.5 / 0
+     - +6.4
+     - 1 (adjusted)
+     - 0
+     - 54.2%
+   * - 08
+     - top
+     - 57c1317
+     - GDS
+     - -10.1 / -10
+     - +1.7
+     - 17 (adjusted)
+     - 0
+     - 79.9%
