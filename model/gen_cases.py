@@ -121,6 +121,13 @@ def case_formats():
                           ("predefined", "compressed", "predefined"))
     frames.append(valid(builder.frame()))
 
+    # sequence tables carried over raw and RLE blocks, with no Huffman table in the frame
+    frames.append(forwarded_tables_frame(text, rle_first=False))
+    frames.append(forwarded_tables_frame(text, rle_first=True))
+
+    # the first repeat offset less one, on every lane
+    frames.append(repeat_minus_one_frame(text))
+
     # literal counts of 1 to 7 mod 8 in one frame, four streams not a multiple of 32
     builder = sw.FrameBuilder()
     for count in (1025, 1538, 2051, 516, 1029, 2054, 1031):
@@ -148,6 +155,40 @@ def case_formats():
     valid(stream)
     rng = random.Random(7)
     return [stream], (lambda beat: rng.choice([0] * 20 + [1, 2, 5, 17])), None
+
+
+def forwarded_tables_frame(text, rle_first):
+    """Thirteen blocks, compressed with raw literals and raw or RLE in turn.
+    Each compressed block after the first repeats all three sequence tables,
+    which reach it through the lane of the block in between. The frame has an
+    odd block count, so two of them in a row put the compressed blocks on
+    every lane."""
+    builder = sw.FrameBuilder()
+    modes = ("compressed",) * 3
+    for index in range(13):
+        if index % 2 == 0:
+            info = builder.content_block(text.take(420 + 37 * index), "raw", modes=modes)
+            require(info.sequences > 0, "block without sequences cannot repeat its tables")
+            modes = ("repeat",) * 3
+        elif (index // 2) % 2 == int(rle_first):
+            builder.raw(text.take(150 + 11 * index))
+        else:
+            builder.rle(ord("#"), 90 + index)
+    return valid(builder.frame())
+
+
+def repeat_minus_one_frame(text):
+    """Seven blocks in a row with matches at offset value 3 and no literals
+    (the first repeat offset less one), each followed by a match at the first
+    repeat offset. The last match of a block is of the first kind, so the next
+    block starts from the repeat offsets it leaves."""
+    builder = sw.FrameBuilder()
+    for index in range(7):
+        literals = text.take(300 + 13 * index)
+        sequences = [(20, 6, 1), (60, 6, 40 + index + 3), (0, 5, 3), (25, 7, 1), (0, 4, 3),
+                     (30, 6, 1), (0, 5, 3)]
+        builder.sequences_block(literals, sequences, "huffman" if index % 2 else "raw")
+    return valid(builder.frame())
 
 
 LITERAL_KINDS = [("raw", None, False), ("rle", None, False), ("huffman", "direct", False),
