@@ -60,11 +60,13 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[27]}]
 # RESETS
 # Both resets are asserted asynchronously into their synchronizers in each
 # domain. The bound of one core period keeps the skew between the bits of a
-# synchronizer small, and hold has no meaning for an asynchronous edge.
+# synchronizer small. Hold stays timed from a zero input delay, as in scan
+# shift, where the tester drives both resets in step with the clocks: the
+# layout flow repairs hold in this mode only, and shift-mode hold from rst_n
+# into its synchronizer missed by 7 ps while it was false here.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports apb_presetn]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] ;# asynchronous assertion
-set_false_path -hold -from [get_ports {rst_n apb_presetn}] ;# no hold on an asynchronous edge
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous and meet only at synchronizers and the

@@ -34,3 +34,79 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_paddr[0]",
+    "apb_paddr[1]",
+    "apb_pwdata[2]",
+    "apb_pwdata[3]",
+    "apb_pwdata[4]",
+    "apb_pwdata[5]",
+    "apb_pwdata[6]",
+    "apb_pwdata[7]",
+    "apb_pwdata[8]",
+    "apb_pwdata[9]",
+    "apb_pwdata[10]",
+    "apb_pwdata[11]",
+    "apb_pwdata[12]",
+    "apb_pwdata[13]",
+    "apb_pwdata[14]",
+    "apb_pwdata[15]",
+    "apb_pwdata[16]",
+    "apb_pwdata[17]",
+    "apb_pwdata[18]",
+    "apb_pwdata[19]",
+    "apb_pwdata[20]",
+    "apb_pwdata[21]",
+    "apb_pwdata[22]",
+    "apb_pwdata[23]",
+    "apb_pwdata[24]",
+    "apb_pwdata[25]",
+    "apb_pwdata[26]",
+    "apb_pwdata[27]",
+    "apb_pwdata[28]",
+    "apb_pwdata[29]",
+    "apb_pwdata[30]",
+    "apb_pwdata[31]"
+]
+reason = "registers are word-addressed, so the byte offset in paddr[1:0] is ignored; only IRQ_ENABLE bit 0 and the STATUS overflow-clear bit 1 are writable, and the other write-data bits are ignored (interface, APB register map)"
+
+# CLOCK-DOMAIN CROSSINGS
+# clk and pclk are asynchronous. Every level that crosses goes through a
+# two-flop synchronizer of the receiving domain; multi-bit words cross only
+# as Gray pointers or as data held stable by a synchronized handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.snapshot_request", "u_counters.snapshot_ack"]
+reason = "snapshot request and acknowledge levels of a four-phase handshake, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_fifo.write_gray", "u_status_fifo.read_gray"]
+reason = "status FIFO pointers in Gray code: one bit changes for each push or pop, so a sampled pointer is the old or the new value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_fifo.dropped", "u_status_fifo.clear_toggle"]
+reason = "sticky overflow flag into pclk, and the toggle that clears it into clk; both are levels held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot", "u_status_fifo.entry"]
+to = ["u_apb.apb_prdata"]
+reason = "counter snapshots are read only after the synchronized acknowledge shows them taken and held; a FIFO entry is read only after its write pointer has passed the synchronizer into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously, into its two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n[0]", "u_reset.cross_pclk_rst_n"]
+modes = ["func"]
+reason = "the core reset into pclk and the pclk side's reset back into clk, each into a two-flop synchronizer, so that the two-sided structures leave reset in order"

@@ -19,7 +19,12 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 # TIMING REPAIR
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# A level may ask for margins on slew and capacitance here, where the
+# estimate from the global routes is the last before extraction.
+if {![info exists repair_design_args]} {
+    set repair_design_args {}
+}
+repair_design {*}$repair_design_args
 repair_setup_keeping_vt
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

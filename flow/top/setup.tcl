@@ -68,6 +68,9 @@ set max_skew 30 ;# ps
 set hold_margin 15 ;# ps, over the 8 ps that extraction took from one scan hop
 
 # GLOBAL ROUTE
+# Extraction read four pins up to 14% over the 0.32 ns slew limit where the
+# global routes' estimate read none over it (run 08), so repair aims 20% low.
+set repair_design_args {-slew_margin 20 -cap_margin 20}
 # At 0.25 on every layer the edges over the adjusted capacity were all in
 # the south strip and nearly all horizontal, on M6 (37) and M4 (13), so
 # those two give back part of their share.
