@@ -308,3 +308,13 @@ ci-flow: test-no-256x128 check-lane-stage
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eq-lane LANE_LAST_DEF=$(LANE)/4_global_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan LANE_LAST_DEF=$(LANE)/4_global_place.def TOP_LAST_DEF=
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-floorplan
+
+# SUPPLY FEED
+# Sign-off feeds the top at the chip's bumps. The points follow the final
+# DEF's M9 straps; bump-sources writes them and check-bump-sources fails
+# when the committed list no longer matches the layout.
+bump-sources: route-top
+	python3 scripts/bump_sources.py $(TOP)/final/zdec.def signoff/zdec_bumps.toml
+
+check-bump-sources: route-top
+	python3 scripts/bump_sources.py $(TOP)/final/zdec.def signoff/zdec_bumps.toml --check

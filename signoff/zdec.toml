@@ -1,4 +1,4 @@
-include = "signoff/zdec.limits.toml"
+include = ["signoff/zdec.limits.toml", "signoff/zdec_bumps.toml"]
 design = "designs/zdec.json"
 patience = 4
 
@@ -98,6 +98,20 @@ scheme = "qualified"
 from = ["u_counters.snapshot", "u_status_fifo.entry"]
 to = ["u_apb.apb_prdata"]
 reason = "counter snapshots are read only after the synchronized acknowledge shows them taken and held; a FIFO entry is read only after its write pointer has passed the synchronizer into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_stage_1.stage1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously, into its two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_rst_n", "u_merge.m_axis_tvalid", "u_parser.s_axis_tready"]
+modes = ["func"]
+reason = "synthesis maps the scan-mode bypass in front of the last reset flop as (!scan_mode | rst_n) & (scan_mode | stage2) & (stage2 | rst_n); with scan_mode at 0 the output is stage2 alone, the consensus term only repeats it and cannot glitch, so rst_n reaches these registers only structurally; the port-ready and valid registers take the same bypassed signal"
 
 [[crossing]]
 scheme = "reset"

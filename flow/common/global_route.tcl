@@ -9,6 +9,39 @@ foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# WIDE WIRES
+# A level may name a span beyond which a net gets wires of twice the width
+# on the upper layers. At the top such nets cross a whole lane, where no
+# repeater can stand, and their slew is then set by the wire's resistance.
+if {[info exists wide_net_span]} {
+    create_ndr -name wide_span -width $wide_net_layers
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set wide_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span > $wide_net_span} {
+            assign_ndr -ndr wide_span -net [$net getName]
+            incr wide_nets
+        }
+    }
+    puts "wide wires: $wide_nets nets span more than $wide_net_span um"
+}
+
 # GLOBAL ROUTE
 # Congestion is allowed here so that an overflowing route still leaves a
 # database and a map to judge before detailed routing is started.

@@ -71,6 +71,12 @@ set hold_margin 15 ;# ps, over the 8 ps that extraction took from one scan hop
 # Extraction read four pins up to 14% over the 0.32 ns slew limit where the
 # global routes' estimate read none over it (run 08), so repair aims 20% low.
 set repair_design_args {-slew_margin 20 -cap_margin 20}
+# A net from the row channel to the south strip crosses a whole lane with
+# no room for a repeater: at 207 um on M6 and M7 it read 2.8 kohm and a
+# slew of 0.349 ns in extraction with a BUFx12f driving it (run 09). Nets
+# that span more than a lane's height less its channels get double width.
+set wide_net_span 150
+set wide_net_layers {M6:M7 *2}
 # At 0.25 on every layer the edges over the adjusted capacity were all in
 # the south strip and nearly all horizontal, on M6 (37) and M4 (13), so
 # those two give back part of their share.
