@@ -22,7 +22,7 @@ TOP_SDC := constraints/zdec_func.sdc constraints/zdec_shift.sdc constraints/zdec
 	floorplan-top pdn-top global-place-top test-no-256x128 test-floorplan \
 	cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top \
 	views-top gds-top layout handoff images check-slvt flat-timing scan-shift reset-xcheck \
-	test-slvt test-flat-timing test-scan-shift test-reset-xcheck test-checks eq-lane-final
+	test-slvt test-flat-timing test-scan-shift test-reset-xcheck test-checks eq-lane-final bump-sources check-bump-sources
 
 # Threads for each layout step. The count is fixed rather than taken from
 # the machine, so that runs repeat.
