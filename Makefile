@@ -28,3 +28,20 @@ bench-signoff:
 early-signoff: global-place-lane synth-top
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --early $(LANE)/4_global_place.def
 	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --early $(TOP)/1_synth/zdec.v
+
+# WHOLE SIGN-OFF
+# Every level from the committed files to GDS and views, the project's own
+# checks, then the sign-off command on the lane and on the top, one at a
+# time (each needs up to 36 GB). RECORD=1 writes the runs' figures into
+# runs/signoff.csv. Every step runs even when an earlier one fails, and the
+# target fails if any did.
+RECORD ?=
+OWN_CHECKS := check-slvt flat-timing scan-shift reset-xcheck check-bump-sources
+signoff: layout views-lane views-top images
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) $(if $(RECORD),--record) --out build/signoff/zdec_lane || status=1; \
+	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) $(if $(RECORD),--record) --out build/signoff/zdec || status=1; \
+	exit $$status

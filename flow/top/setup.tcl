@@ -45,6 +45,13 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # POWER GRID
+# Sign-off feeds the grid at 16 um bumps on a 50 um pitch a rail. An
+# estimate of the drop with the workload's instance powers and each lane at
+# its own run's 58 mW read 1.95% at the bump points with M8 pairs every
+# 20 um, worst at the lanes' centres, and 0.69% with M8 pairs every 6.4 um,
+# the kit's least for 1.6 um straps. M5 straps every 2.7 um took it only to
+# 0.58% and cost 80 ps on the finalizer's paths in the south strip, and M9
+# width did not move it.
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 0.12
@@ -52,7 +59,7 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 set upper_strap_width 1.6
-set m8_pitch 20.0
+set m8_pitch 6.4
 set m9_pitch 25.0
 
 # PLACEMENT
