@@ -86,7 +86,7 @@ global-route-lane: cts-lane
 	@cat $(LANE)/reports/7_global_route.txt
 
 route-lane: global-route-lane
-	$(call route_stage,$(LANE),8_detail_route,$(LANE)/7_global_route.odb,lane,detail_route,$(LANE_SDC))
+	$(call route_stage,$(LANE),8_detail_route,$(LANE)/7_global_route.odb $(PNR_HOOKS),lane,detail_route,$(LANE_SDC))
 	$(call route_stage,$(LANE),9_final,$(LANE)/8_detail_route.odb,lane,finish,$(LANE_SDC))
 	@cat $(LANE)/reports/9_final.txt
 
@@ -143,7 +143,7 @@ global-route-top: cts-top
 	@cat $(TOP)/reports/7_global_route.txt
 
 route-top: global-route-top
-	$(call route_stage,$(TOP),8_detail_route,$(TOP)/7_global_route.odb $(LANE_VIEWS),top,detail_route,$(TOP_SDC))
+	$(call route_stage,$(TOP),8_detail_route,$(TOP)/7_global_route.odb $(LANE_VIEWS) $(PNR_HOOKS),top,detail_route,$(TOP_SDC))
 	$(call route_stage,$(TOP),9_final,$(TOP)/8_detail_route.odb $(LANE_VIEWS),top,finish,$(TOP_SDC))
 	@cat $(TOP)/reports/9_final.txt
 

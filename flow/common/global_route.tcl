@@ -10,11 +10,11 @@ foreach {layers adjustment} $routing_adjustments {
 }
 
 # WIDE WIRES
-# A level may name a span beyond which a net gets wires of twice the width
-# on the upper layers. At the top such nets cross a whole lane, where no
+# A level may name a span beyond which a net gets wide wires on the upper
+# layers. At the top such nets cross a whole lane, where no
 # repeater can stand, and their slew is then set by the wire's resistance.
 if {[info exists wide_net_span]} {
-    create_ndr -name wide_span -width $wide_net_layers
+    create_ndr -name wide_span -width $wide_net_width -spacing $wide_net_spacing
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set wide_nets 0

@@ -79,12 +79,23 @@ set hold_margin 15 ;# ps, over the 8 ps that extraction took from one scan hop
 # global routes' estimate read none over it (run 08), so repair aims 20% low.
 set repair_design_args {-slew_margin 20 -cap_margin 20}
 # A net from the row channel to the south strip crosses a whole lane with
-# no room for a repeater: at 207 um on M6 and M7 it read 2.8 kohm and a
-# slew of 0.349 ns in extraction with a BUFx12f driving it (run 09). Nets
-# that span more than a lane's height less its channels get double width.
+# no room for a repeater: at 207 um on M7 it read 2.8 kohm and a slew of
+# 0.35 ns in extraction with a BUFx12f driving it (runs 09 and 10). Nets
+# that span more than a lane's height less its channels get M7 wires of
+# 0.16 um, the kit's next width, which cuts their resistance by five. A rule
+# of twice the least width was routed tapered, since the kit has no such
+# width.
 set wide_net_span 150
-set wide_net_layers {M6:M7 *2}
+set wide_net_width {M7 0.16}
+set wide_net_spacing {M7 0.072}
+
 # At 0.25 on every layer the edges over the adjusted capacity were all in
 # the south strip and nearly all horizontal, on M6 (37) and M4 (13), so
 # those two give back part of their share.
 set routing_adjustments {M2-M7 0.25 M4 0.15 M6 0.15}
+
+# DETAILED ROUTE
+# The finalizer's carry paths moved between +24 and -60 ps from run to run
+# with the routes in the south strip (runs 08 to 11), so they are repaired
+# once more on extracted wires. Setup and hold margins in ps.
+set route_repair_margins {10 5}
