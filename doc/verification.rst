@@ -68,7 +68,7 @@ Runs
      - R2, R3, C1
    * - ``oversized``
      - oversized
-     - Blocks whose literals and sequence bitstream exceed 8 KiB.
+     - Blocks whose literals and sequence bitstream exceed 8 KiB, with Huffman literals on every lane, and full blocks of Huffman literals alone on every lane.
      - R6
    * - ``reset_core``
      - a, then b

@@ -440,34 +440,74 @@ def check_order(result):
     require(min(result.lane_units()) > 6, f"lane units {result.lane_units()}")
 
 
+R6_LITERALS = 5192
+
+
 def case_oversized():
     text = sw.LogText(707)
     rng = random.Random(707)
     frames = [log_frame(text, [3000, 3000], 3)]
     for literal_mode in ("huffman", "rle"):
-        builder = sw.FrameBuilder()
-        builder.content_block(text.take(8 * KIB), "huffman", 4)
-        if literal_mode == "huffman":
-            literals = bytes(rng.choices(b"ab-c", weights=[60, 25, 10, 5], k=5192))
-        else:
-            literals = b"." * 5192
-        lengths = [rng.randrange(11) for _ in range(1000)]
-        while sum(lengths) > 5192:
-            lengths[rng.randrange(1000)] = 0
-        sequences = [(length, 3, rng.randrange(4000, 8000) + 3) for length in lengths]
-        info = builder.sequences_block(literals, sequences, literal_mode, 4,
-                                       modes=("predefined",) * 3)
-        body = builder.blocks[-1][1]
-        sequence_bytes = len(body) - _literals_section_size(body)
-        require(info.decoded == 8 * KIB, f"R6 block decodes to {info.decoded}")
-        require(len(body) <= 8 * KIB, "R6 block too large")
-        if literal_mode == "huffman":
-            require(5192 + sequence_bytes > 8 * KIB,
-                    f"literals and sequences take only {5192 + sequence_bytes} bytes")
-        builder.content_block(text.take(1000), "treeless", 4)
-        frames.append(valid(builder.frame()))
+        frames.append(oversized_frame(text, rng, literal_mode))
         frames.append(log_frame(text, [2500], 3))
+
+    # the Huffman block once more on lanes 5, 2, 0, 4 and 1
+    for between in (0, 1, 1, 0, 0):
+        frames.append(oversized_frame(text, rng, "huffman"))
+        if between:
+            frames.append(log_frame(text, [2500], 3))
+
+    # literals alone that fill the buffer, one block on each lane
+    builder = sw.FrameBuilder()
+    for count in (8192, 8191, 8186, 8177, 8160, 8155):
+        literals = text.take(count)
+        builder.sequences_block(literals, [], "huffman", 4, expected=literals)
+    frames.append(valid(builder.frame()))
     return [b"".join(frames)], None, None
+
+
+def oversized_frame(text, rng, literal_mode):
+    """The R6 block between two content blocks: 5,192 literals and 1,000
+    three-byte matches at offsets of 4,000 to 8,000 bytes, 8 KiB decoded."""
+    builder = sw.FrameBuilder()
+    builder.content_block(text.take(8 * KIB), "huffman", 4)
+    if literal_mode == "huffman":
+        literals = bytes(rng.choices(b"ab-c", weights=[60, 25, 10, 5], k=R6_LITERALS))
+    else:
+        literals = b"." * R6_LITERALS
+    lengths = [rng.randrange(11) for _ in range(1000)]
+    while sum(lengths) > R6_LITERALS:
+        lengths[rng.randrange(1000)] = 0
+    sequences = [(length, 3, rng.randrange(4000, 8000) + 3) for length in lengths]
+    info = builder.sequences_block(literals, sequences, literal_mode, 4,
+                                   modes=("predefined",) * 3)
+    body = builder.blocks[-1][1]
+    sequence_bytes = len(body) - _literals_section_size(body)
+    require(info.decoded == 8 * KIB, f"R6 block decodes to {info.decoded}")
+    require(len(body) <= 8 * KIB, "R6 block too large")
+    if literal_mode == "huffman":
+        require(R6_LITERALS + sequence_bytes > 8 * KIB,
+                f"literals and sequences take only {R6_LITERALS + sequence_bytes} bytes")
+    builder.content_block(text.take(1000), "treeless", 4)
+    return valid(builder.frame())
+
+
+def check_oversized(result):
+    r6_lanes = set()
+    full_lanes = set()
+    for frame in result.frames:
+        for index, block in enumerate(frame.blocks):
+            lane = frame.units[index].lane
+            if block.literal_mode != "huffman":
+                continue
+            if block.literals == R6_LITERALS:
+                r6_lanes.add(lane)
+            # above 1,019 literal words the section is kept even without sequences
+            if block.sequences == 0 and block.literals > 1019 * 8:
+                full_lanes.add(lane)
+    for name, lanes in (("Huffman R6 block", r6_lanes), ("full block of literals", full_lanes)):
+        missing = sorted(set(range(zm.LANES)) - lanes)
+        require(not missing, f"no {name} on lanes {missing}")
 
 
 def _literals_section_size(body):
@@ -507,7 +547,7 @@ CASE_LIST = {
     "passthrough": (case_passthrough, None),
     "errors": (case_errors, None),
     "order": (case_order, check_order),
-    "oversized": (case_oversized, None),
+    "oversized": (case_oversized, check_oversized),
     "a": (case_a, None),
     "b": (case_b, None),
 }

@@ -582,6 +582,8 @@ def test_case_checks_fail_on_thin_streams():
         gen_cases.check_formats(result)
     with pytest.raises(gen_cases.CaseError, match="lane units"):
         gen_cases.check_order(result)
+    with pytest.raises(gen_cases.CaseError, match="no Huffman R6 block on lanes"):
+        gen_cases.check_oversized(result)
     with pytest.raises(gen_cases.CaseError, match="not refused"):
         gen_cases.corrupt(frame[:-1])
     with pytest.raises(gen_cases.CaseError, match="truncated at"):
