@@ -145,3 +145,48 @@ and macros over the core, with the lanes counted as macros at the top.
      - 17 (adjusted)
      - 0
      - 79.9%
+   * - 09
+     - top
+     - f45946e
+     - GDS
+     - +15.3 / 0
+     - +0.1
+     - not kept
+     - 0
+     - 79.9%
+   * - 09b
+     - top
+     - 98a19f1
+     - GDS
+     - +20.3 / 0
+     - +3.6
+     - not kept
+     - 0
+     - 79.9%
+   * - 10
+     - top
+     - 112da8b
+     - GDS
+     - +23.6 / 0
+     - +7.9
+     - not kept
+     - 0
+     - 79.9%
+   * - 10c
+     - top
+     - 112da8b with M7 0.16 um wires
+     - detailed route (not kept)
+     - -48.3 / -127
+     - +4.9
+     - not kept
+     - 0
+     - 79.9%
+   * - 11
+     - top
+     - fd15254
+     - GDS and views
+     - +12.2 / 0
+     - +13.4
+     - not kept
+     - 0
+     - 79.9%

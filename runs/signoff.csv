@@ -1,0 +1,17 @@
+name,figure,value
+zdec_lane,bench_checker_bytes_per_cycle,6.393
+zdec_lane,bench_cycles,169629
+zdec_lane,bench_huffman_lookups_per_cycle,0.969
+zdec_lane,bench_long_frame_bytes_per_cycle,7.052
+zdec_lane,cell_area_um2,13236.1
+zdec_lane,core_area_um2,32281.3
+zdec_lane,die_area_um2,41665
+zdec_lane,excepted_endpoints,0
+zdec_lane,exceptions,4
+zdec_lane,hold_slack_ns,0.006231
+zdec_lane,period_ns,1.176
+zdec_lane,power_mw,58.1321
+zdec_lane,setup_slack_ns,0.051249
+zdec_lane,synth_cells,78797
+zdec_lane,timed_endpoints,63674
+zdec_lane,wire_length_um,662446
