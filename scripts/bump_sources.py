@@ -2,10 +2,10 @@
 """Writes the supply feed points of the top for sign-off's IR-drop check.
 
 The chip's bumps are 16 um pads, each rail on a 50 um pitch in x and y, the
-VSS grid staggered by 25 um in both from the VDD grid. Each pad sits over an M9 strap of its own rail,
-and the feed points are on that strap under the pad: its centre and 7 um
-to either side along the strap. Strap positions and the die come from the
-final DEF, so the points follow the grid.
+VSS grid staggered by 25 um in both from the VDD grid. A pad joins every M9
+strap of its rail that lies under it, so the feed points are on each such
+strap, every 1.75 um along the pad. Strap positions and the die come from
+the final DEF, so the points follow the grid.
 
 usage: bump_sources.py DEF OUT.toml [--check]
 With --check, OUT is compared with what would be written, and a difference
@@ -16,7 +16,8 @@ import sys
 
 PAD_PITCH = 50.0      # um, each rail
 PAD_HALF = 8.0        # um, half of the 16 um pad
-POINT_OFFSETS = (-7.0, 0.0, 7.0)
+POINT_OFFSETS = tuple(-7.0 + 1.75 * k for k in range(9))
+STRAP_HALF = 0.8      # um, half of the 1.6 um M9 strap
 LAYER = "M9"
 
 
@@ -48,35 +49,31 @@ def parse(def_path):
 
 
 def pads(die, straps):
-    """Pad centres of each rail, each over one of its straps.
+    """Pad centres of each rail, with the straps of its rail under each.
 
-    Pad columns follow the VDD straps (25 um apart), each pad centred
-    between the VDD strap and the VSS strap beside it; rows are 25 um apart
-    and centred on the die. VDD pads take the even columns on the even rows
-    and VSS pads the odd columns on the odd rows, so that each rail has a
-    pad every 50 um in x and in y, and the two grids are staggered by 25 um.
+    Pads stand on a 25 um grid centred on the die. VDD pads take the even
+    columns on the even rows and VSS pads the odd columns on the odd rows,
+    so that each rail has a pad every 50 um in x and in y, and the two
+    grids are staggered by 25 um.
     """
     width, height = die[2] - die[0], die[3] - die[1]
-    columns = []
-    for x, _, _ in straps["VDD"]:
-        partner = min(straps["VSS"], key=lambda s: abs(s[0] - x))
-        cx = (x + partner[0]) / 2
-        if PAD_HALF <= cx <= width - PAD_HALF and abs(partner[0] - x) < PAD_HALF:
-            columns.append(cx)
     step = PAD_PITCH / 2
-    count = int((height - 2 * PAD_HALF) // step) + 1
-    first = (height - step * (count - 1)) / 2
-    rows = [first + step * j for j in range(count)]
+
+    def centres(length):
+        count = int((length - 2 * PAD_HALF) // step) + 1
+        first = (length - step * (count - 1)) / 2
+        return [first + step * k for k in range(count)]
+
     result = {"VDD": [], "VSS": []}
-    for i, cx in enumerate(columns):
-        for j, cy in enumerate(rows):
+    for i, cx in enumerate(centres(width)):
+        for j, cy in enumerate(centres(height)):
             if i % 2 != j % 2:
                 continue
             net = "VDD" if i % 2 == 0 else "VSS"
-            strap = min(straps[net], key=lambda s: abs(s[0] - cx))
-            if abs(strap[0] - cx) > PAD_HALF:
+            under = [strap for strap in straps[net] if abs(strap[0] - cx) <= PAD_HALF - STRAP_HALF]
+            if not under:
                 raise SystemExit(f"bump_sources: no {net} strap under the pad at ({cx:.1f}, {cy:.1f})")
-            result[net].append((strap, cy))
+            result[net].append((under, cy))
     return result
 
 
@@ -89,10 +86,11 @@ def render(def_path):
     ]
     for net, placed in pads(die, straps).items():
         points = []
-        for (x, y0, y1), cy in placed:
-            for dy in POINT_OFFSETS:
-                y = min(max(cy + dy, y0), y1)
-                points.append(f'["{LAYER}", {x:.3f}, {y:.3f}]')
+        for under, cy in placed:
+            for x, y0, y1 in under:
+                for dy in POINT_OFFSETS:
+                    y = min(max(cy + dy, y0), y1)
+                    points.append(f'["{LAYER}", {x:.3f}, {y:.3f}]')
         lines.append(f"# {net}: {len(placed)} pads, {len(points)} points")
         lines.append(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]")
     return "\n".join(lines) + "\n"

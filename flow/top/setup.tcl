@@ -51,7 +51,9 @@ set tap_distance 25
 # 20 um, worst at the lanes' centres, and 0.69% with M8 pairs every 6.4 um,
 # the kit's least for 1.6 um straps. M5 straps every 2.7 um took it only to
 # 0.58% and cost 80 ps on the finalizer's paths in the south strip, and M9
-# width did not move it.
+# width did not move it. Sign-off read 4.1% on that grid (run 11), most of
+# it along the M9 straps from each pad, so M9 pairs go every 6.4 um too and
+# each pad feeds the two or three straps of its rail under it.
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 0.12
@@ -60,7 +62,7 @@ set strap_pitch 5.4
 set strap_offset 0.3
 set upper_strap_width 1.6
 set m8_pitch 6.4
-set m9_pitch 25.0
+set m9_pitch 6.4
 
 # PLACEMENT
 set place_density 0.55
