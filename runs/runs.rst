@@ -190,3 +190,12 @@ and macros over the core, with the lanes counted as macros at the top.
      - not kept
      - 0
      - 79.9%
+   * - 12
+     - top
+     - 877cd35
+     - GDS and views
+     - +12.5 / 0
+     - +13.5
+     - not kept
+     - 0
+     - 79.9%
