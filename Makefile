@@ -18,10 +18,10 @@ ci: test-model bench-signoff ci-flow early-signoff
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-# The testbench, its design rules, coverage and the lock at both levels, and
-# the mutants of the lane.
+# The testbench, its design rules, coverage, mutants and the lock at both
+# levels. The top's mutants stand open in signoff/pending.
 bench-signoff:
-	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ci_zdec
+	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec_lane
 
 # Constraints and taps of both levels before routing.
