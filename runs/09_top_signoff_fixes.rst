@@ -63,6 +63,9 @@ the router's timer read 0.20 ns on the same parasitics.
    * - 11
      - M7 wires of 0.16 um and repair rounds on the routed database
      - 1, worst 0.365 ns
+   * - 12
+     - denser M9 straps (below)
+     - 1, worst 0.334 ns
 
 The kit has no M7 width between 0.032 and 0.16 um, so a rule of twice the
 width is routed tapered over its whole length, and run 09b's clean result
@@ -166,5 +169,6 @@ Not checked
 -----------
 
 Run 12 has not had a whole sign-off run, only ``ir`` and ``power`` (s6ir)
-and ``slack`` and ``electrical`` (s6t). The 09b and 10 layouts were not run
+and ``slack`` and ``electrical`` (s6t: setup +14.5 ps, hold +13.1 ps, one
+slew pin at 0.334 ns). The 09b and 10 layouts were not run
 through ``drc``, ``lvs`` or ``ir``.
