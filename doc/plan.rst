@@ -299,6 +299,8 @@ The static IR-drop limit of 3% per rail is shared between the levels, because a 
 
 The macro power is 1.6 mW for each 256x64 and 0.9 mW for each 256x32, which gives 12 x 1.6 + 0.9 = 20.1 mW for a lane, 121 mW for six lanes, and 0.78 W/mm2 over a 150 x 172 um lane outline before any logic is counted. Sign-off feeds the top where the chip's bumps land, 16 um pads with each rail on a 50 um pitch, which is about 11 x 8 = 88 feeds a rail over the top outline, and no point of the top is more than about 35 um from a feed of each rail. The feed is the M9 strap under each pad, not one point. A single point feed read 2.7% at 1.6 W/mm2 on this kit, which scaled to the top's 2.0% share allows about 1.2 W/mm2. The M8 and M9 widths are therefore set from a lane power estimate with the activity of the sustained workload before the first full pass. All figures in this section are estimates until that pass.
 
+As built, the top's grid has 1.6 um straps on M8 and M9 that alternate VSS and VDD at 1.0 um spacing, the kit's least for long edges on those layers, and stacked vias from M8 down to the lanes' M5 strap pins and to the top's own M5 straps. Sign-off takes each lane's current in at the middle of each of its M5 strap pins, and the 0.12 um M5 strap between that point and the nearest via stack carried most of the drop (layout runs 12 and 13). So the M8 straps straddle the pin middles of both lane rows, VSS below and VDD above, 0.5 um from the middle on each side, and the M8 pitch is derived from the distance between the two rows (41 pairs of 5.222 um in layout run 14). The grid script fails if a row's pin middle does not lie between the two rails' straps at that distance.
+
 Units
 -----
 

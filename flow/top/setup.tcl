@@ -54,6 +54,19 @@ set tap_distance 25
 # width did not move it. Sign-off read 4.1% on that grid (run 11), most of
 # it along the M9 straps from each pad, so M9 pairs go every 6.4 um too and
 # each pad feeds the two or three straps of its rail under it.
+# Sign-off's drop on that grid (run 12) was 2.52% VDD and 2.26% VSS, worst
+# at the lanes: it takes each lane's current in at the middle of each of its
+# M5 strap pins, and most of the drop lay on the 0.12 um M5 strap between
+# that point and the nearest via stack (1.0 um on VDD in the north row, 1.3
+# um on VSS in the south row). So the M8 straps straddle the lanes' pin
+# middles in both rows, VSS below and VDD above, half of the kit's least
+# spacing for long M8 edges (1.0 um) from the middle on each side; the pitch
+# divides the distance between the rows. With one pair every 6.49 um this
+# read 2.07% VDD (run 13), most of it now in the one stack above the middle
+# (five V5 cuts) and in the mesh. So the M8 straps alternate VSS and VDD at
+# that least spacing, which puts a second stack of each rail 3.1 um from the
+# middle and gives M8 62% of the area for 49%, and the M9 straps alternate
+# the same way.
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 0.12
@@ -61,8 +74,9 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 set upper_strap_width 1.6
-set m8_pitch 6.4
-set m9_pitch 6.4
+set upper_pair_spacing 1.0
+set m8_least_pitch 5.2 ;# the pitch is derived from the lane rows in the grid script
+set m9_pitch 5.2
 
 # PLACEMENT
 set place_density 0.55
@@ -82,14 +96,18 @@ set hold_margin 15 ;# ps, over the 8 ps that extraction took from one scan hop
 set repair_design_args {-slew_margin 20 -cap_margin 20}
 # A net from the row channel to the south strip crosses a whole lane with
 # no room for a repeater: at 207 um on M7 it read 2.8 kohm and a slew of
-# 0.35 ns in extraction with a BUFx12f driving it (runs 09 and 10). Nets
-# that span more than a lane's height less its channels get M7 wires of
-# 0.16 um, the kit's next width, which cuts their resistance by five. A rule
-# of twice the least width was routed tapered, since the kit has no such
-# width.
+# 0.35 ns in extraction with a BUFx12f driving it (runs 09 and 10). M7
+# wires of 0.16 um (runs 11 and 12) left one such pin over the limit each
+# time: sign-off's extraction gives a wide wire the resistance of a least
+# wide one (12.5 ohm/um on M7, 5.6 kohm on the worst net of run 12 where the
+# router's own read 3.2 kohm), so the width bought nothing there and took
+# about four M7 tracks a net, and the nets were routed round. Nets that span
+# more than a lane's height less its channels now keep the least width with
+# one free track on each side, which cuts their coupling and takes two
+# tracks (run 13).
 set wide_net_span 150
-set wide_net_width {M7 0.16}
-set wide_net_spacing {M7 0.072}
+set wide_net_width {M7 0.032}
+set wide_net_spacing {M7 0.096}
 
 # At 0.25 on every layer the edges over the adjusted capacity were all in
 # the south strip and nearly all horizontal, on M6 (37) and M4 (13), so
