@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models and B1 one from the throughput budget. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models, B1 one from the throughput budget, and L1 and L2 those of the top's layout and sign-off runs. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - One feed point per bump read 2.7% at 1.6 W/mm2, against the top's 2.0% share, and the lane macros alone give about 0.8 W/mm2. Not proved either way.
      - medium
      - Sign-off feeds the M9 straps under each 16 um pad, 50 um pitch per rail, and the M8 and M9 widths follow a lane power estimate.
-     - Power and IR-drop sign-off at both levels in the first full pass.
+     - Power and IR-drop sign-off at both levels in the first full pass. Lane: within 1% (lane_full3). Top: 5.92% on the first grid (layout run 08), 1.69% VDD and 1.64% VSS on layout run 14 (sign-off run s14); see L1.
    * - R12
      - An empty raw last block left no beat to carry tlast, and unit sizes of 1 to 7 mod 8 needed realignment at the merge.
      - medium
@@ -152,5 +152,15 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - medium
      - None yet. Sending less than the window, or a wider ring, changes the lane ports and needs its own review. The rate of such frames is measured and reported.
      - Bench run of a long frame of 1 KiB blocks, printing its rate.
+   * - L1
+     - Sign-off takes each lane's current in at the middle of each of its M5 strap pins. With M8 pairs on a pitch that ignored the lane rows, the pin middle stood 1.0 to 1.3 um of 0.12 um M5 from the nearest stack of one rail, and the top read 2.52% VDD and 2.26% VSS (layout run 12).
+     - medium
+     - The M8 straps straddle the pin middles of both lane rows, 0.5 um from each rail's strap, with the pitch derived from the rows, and the M8 and M9 straps alternate VSS and VDD at 1.0 um.
+     - The grid script's own check of the strap distances (seen to fail on an offset moved by 0.4 um). IR sign-off of layout runs 13 and 14.
+   * - L2
+     - Sign-off's extraction gives a 0.16 um M7 wire the resistance of a least-width one, so the wide rule on lane-crossing nets bought no resistance there, took about four tracks a net, and the worst net was routed round to 5.6 kohm: one slew pin over 0.32 ns in layout runs 11 and 12.
+     - medium
+     - Nets spanning more than 150 um keep the least M7 width with one free track on each side.
+     - Electrical sign-off of layout runs 13 and 14: worst slew 0.229 ns and 0.231 ns.
 
 Findings seen but not worked through, left to the designers: the finalizer's rate on many tiny frames, bank conflicts between literal copy and bitstream refill, balancing the top's clock tree to the lanes' internal latency, and routing demand in the south strip.

@@ -199,3 +199,30 @@ and macros over the core, with the lanes counted as macros at the top.
      - not kept
      - 0
      - 79.9%
+   * - 13A
+     - top
+     - working copy after 6c87944 (M8 pairs across the lanes' pin middles, 0.16 um M7 wires)
+     - GDS (not kept)
+     - +21.0 / 0
+     - +13.5
+     - not kept
+     - 0
+     - 79.9%
+   * - 13
+     - top
+     - working copy after 6c87944 (as 13A, spaced least-width M7 wires)
+     - GDS (not kept)
+     - +11.2 / 0
+     - +13.5
+     - not kept
+     - 0
+     - 79.9%
+   * - 14
+     - top
+     - 681fb87
+     - GDS and views
+     - +12.8 / 0
+     - +5.4
+     - not kept
+     - 0
+     - 79.9%
