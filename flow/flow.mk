@@ -201,7 +201,8 @@ FLAT := build/flat_timing
 FLAT_TIMER ?= $(PNR)
 LANE_FLAT = LIBS=$(FLAT)/libs_$(2).list TOP=zdec NETLISTS="$(LANE)/zdec_lane.v $(TOP)/zdec.v" \
 	SPEF=$(TOP)/zdec_$(2).spef BLOCK=zdec_lane BLOCK_SPEF=$(LANE)/zdec_lane_$(2).spef
-flat_timing = env MODE=$(1) CORNER=$(2) $(LANE_FLAT) SDC="$(3) constraints/zdec_lane_memories.sdc" \
+flat_timing = env MODE=$(1) CORNER=$(2) $(LANE_FLAT) MACROS="fakeram_256x64 fakeram7_256x32" \
+	SDC="$(3) constraints/zdec_lane_memories.sdc" \
 	REPORT=$(FLAT)/$(1)_$(2).txt $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
 
 flat-timing: route-lane route-top

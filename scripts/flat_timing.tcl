@@ -1,4 +1,4 @@
-foreach name {CORNER MODE LIBS TOP NETLISTS SPEF BLOCK BLOCK_SPEF SDC REPORT} {
+foreach name {CORNER MODE LIBS TOP NETLISTS SPEF BLOCK BLOCK_SPEF MACROS SDC REPORT} {
     if {![info exists ::env($name)]} {
         puts stderr "flat_timing: $name is not set"
         exit 2
@@ -44,12 +44,38 @@ foreach sdc $::env(SDC) {
 set_propagated_clock [all_clocks]
 
 # FIGURES
+# Every path is judged. The paths that start at a register or a memory's
+# clock pin and end at a register or a memory's input are also reported
+# apart from those through the top's ports: the port budgets count from the
+# mean clock arrival of the registers, which in a flat session takes in
+# every lane register, where the top level's own timing counts the top's
+# registers alone, so the two place the port reference apart (389 ps
+# against 474 ps at FF in run 14).
+set memories {}
+foreach macro $::env(MACROS) {
+    set memories [concat $memories [get_cells -hierarchical -quiet -filter "ref_name == $macro" *]]
+}
+set memory_inputs [get_pins -quiet -of_objects $memories -filter "direction == input"]
+set memory_clocks [get_pins -quiet -of_objects $memories -filter "name == clk"]
+set from_pins [concat [all_registers -clock_pins] $memory_clocks]
+set to_pins [concat [all_registers -data_pins] $memory_inputs]
+proc worst {delay args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1]
+    set worst 1e30
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set register_setup_wns [worst max -from $from_pins -to $to_pins]
+set register_hold_wns [worst min -from $from_pins -to $to_pins]
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-set line [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f blocks %d" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $blocks]]
+set line [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f register_setup_wns %.1f register_hold_wns %.1f memories %d blocks %d" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $register_setup_wns $register_hold_wns [llength $memories] [llength $blocks]]
 puts "flat_timing: $line"
 set channel [open $::env(REPORT) w]
 puts $channel $line
@@ -59,9 +85,11 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min -fields {fanout cap slew}
+puts "flat_timing: between registers and memories"
+report_checks -path_delay min -from $from_pins -to $to_pins -fields {fanout cap slew}
 
 # A design with no timed path would pass on an infinite slack.
-if {$setup_wns > 1e6 || $hold_wns > 1e6} {
+if {$setup_wns > 1e6 || $hold_wns > 1e6 || $register_setup_wns > 1e6 || $register_hold_wns > 1e6} {
     puts stderr "flat_timing: $mode $corner times no path"
     exit 1
 }

@@ -83,7 +83,7 @@ write_sdc "$work/fast.sdc" 5
 run() {
     env CORNER=ss MODE=func LIBS=build/platform/cells_SS.list TOP=chip \
         NETLISTS="$work/block.v $work/top.v" SPEF="$work/top.spef" BLOCK=block \
-        BLOCK_SPEF="$work/block.spef" SDC="$1" REPORT="$work/report.txt" \
+        BLOCK_SPEF="$work/block.spef" MACROS="" SDC="$1" REPORT="$work/report.txt" \
         $TIMER scripts/flat_timing.tcl > "$work/log.txt" 2>&1
 }
 
