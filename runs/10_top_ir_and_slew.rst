@@ -117,6 +117,33 @@ The grid script's check was run once with the M8 offset moved by 0.4 um
     pdn: VSS M8 strap 0.101 um from the lane pin middle at 172.7965 um
     Error: pdn.tcl, 97 pdn: VSS M8 strap 0.101 um from the lane pin middle at 172.7965 um
 
+Whole run top_full4
+-------------------
+
+Run 14 then went through a whole sign-off run with ``--record`` at 3 jobs
+(top_full4, on a copy of commit 5c0d625). The 24 checks that ended all
+passed, ``ir`` among them with the lanes' own power from lane_full3
+(``runs/signoff/top_full4_partial.txt``). Its ``drc`` went through the
+layout in 660 windows, one job each, and had done 107 in 90 minutes, so the
+run was stopped before ``rtl``, ``mutants``, ``drc``, ``goals``, ``levels``
+and ``record`` ended, and no row was recorded. ``drc`` was then run alone
+at 14 jobs (top_drc, 66 minutes), and failed two rules, all at the
+stacked vias from the M8 straps down to the M5 straps:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 5 items passed, 3953 s
+            fail rule/M6.W.2: 4906 of 'Max. vertical width of M6 : 640nm' at (271.38, 40.95) in zdec, (276.78, 40.95) in zdec, (271.57, 43.55) in zdec and 4903 more; stock blocks have none
+            fail rule/V7.M7.EN.1: 766 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (347.17, 59.99) in zdec, (341.77, 59.99) in zdec, (336.37, 59.99) in zdec and 763 more; stock blocks have none
+            note: the deck ran on 660 of the die's 3300 windows; --seed draws others
+
+The stack's M6 pad takes the height of the 1.6 um M8 strap, against the
+0.64 um that M6 allows across its direction. Every earlier top layout had
+the same stacks; none of its drc runs had ended. A stack held to the allowed
+pad height would keep about two of the five V5 cuts that carry the lanes' current, so
+the repair has to be judged against ``ir`` too; it was not tried, and the
+item is open as ``zdec:drc``.
+
 Not checked
 -----------
 
