@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Sign-off takes each lane's current in at the middle of each of its M5 strap pins. With M8 pairs on a pitch that ignored the lane rows, the pin middle stood 1.0 to 1.3 um of 0.12 um M5 from the nearest stack of one rail, and the top read 2.52% VDD and 2.26% VSS (layout run 12).
      - medium
      - The M8 straps straddle the pin middles of both lane rows, 0.5 um from each rail's strap, with the pitch derived from the rows, and the M8 and M9 straps alternate VSS and VDD at 1.0 um.
-     - The grid script's own check of the strap distances (seen to fail on an offset moved by 0.4 um). IR sign-off of layout runs 13 and 14.
+     - The grid script's own check of the strap distances (seen to fail on an offset moved by 0.4 um). IR sign-off of layout runs 13 and 14. The stacked vias from M8 to M5 break M6.W.2 and V7.M7.EN.1 in the DRC of run 14 (top_drc), open.
    * - L2
      - Sign-off's extraction gives a 0.16 um M7 wire the resistance of a least-width one, so the wide rule on lane-crossing nets bought no resistance there, took about four tracks a net, and the worst net was routed round to 5.6 kohm: one slew pin over 0.32 ns in layout runs 11 and 12.
      - medium
