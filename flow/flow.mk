@@ -123,7 +123,8 @@ floorplan-top: synth-top views-lane
 		flow/common/scan.tcl flow/top/floorplan.tcl $(TOP_SDC) -- $(PNR) flow/top/floorplan.tcl
 
 pdn-top: floorplan-top
-	$(STAGE) $(TOP)/3_pdn $(TOP)/2_floorplan.odb $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) flow/top/pdn.tcl -- \
+	$(STAGE) $(TOP)/3_pdn $(TOP)/2_floorplan.odb $(LANE_VIEWS) flow/top/setup.tcl $(COMMON) flow/top/pdn.tcl \
+		flow/top/via_stacks.tcl -- \
 		$(PNR) flow/top/pdn.tcl
 
 global-place-top: pdn-top

@@ -76,6 +76,13 @@ add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
+# The generated stacks from M5 to M8 break the kit's M6 height and V7
+# enclosure rules; each is replaced by one of the same cuts in groups.
+source flow/top/via_stacks.tcl
+foreach net {VDD VSS} {
+    via_stacks::replace $net
+}
+
 # Each lane row's pin middle must lie between a VSS and a VDD M8 strap, half
 # the pair spacing from each.
 foreach y $row_ys {
