@@ -10,7 +10,7 @@ include formal/model.mk
 SIGNOFF := signoff
 JOBS ?= 4
 
-.PHONY: ci test-model bench-signoff early-signoff signoff
+.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long
 
 # CI
 ci: test-model bench-signoff ci-flow early-signoff
@@ -24,6 +24,17 @@ bench-signoff:
 	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec_lane
 
+# The executor's phase 4 bound with long matches of 96 to 112 bytes. It is
+# an open item, so it stays out of the sign-off runs, whose benches must pass.
+EXEC_LONG := build/exec_queue_long
+exec-queue-long: $(SIM_MODELS)
+	@mkdir -p $(EXEC_LONG)
+	printf '%s\n' $(SIM_MODELS) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(RTL) \
+		tb/zdec_tb_stream_check.sv tb/zdec_tb.sv > $(EXEC_LONG)/files.f
+	$(call simulate,$(EXEC_LONG)/files.f,zdec_tb,1) +test=exec_queue_long > $(EXEC_LONG)/simulation.log 2>&1
+	grep -E 'LANE_EXEC_CYCLES|FIGURE|BENCH' $(EXEC_LONG)/simulation.log
+	test "$$(tail -n 1 $(EXEC_LONG)/simulation.log)" = "BENCH PASS"
+
 # Constraints and taps of both levels before routing.
 early-signoff: global-place-lane synth-top
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --early $(LANE)/4_global_place.def
@@ -36,7 +47,7 @@ early-signoff: global-place-lane synth-top
 # runs/signoff.csv. Every step runs even when an earlier one fails, and the
 # target fails if any did.
 RECORD ?=
-OWN_CHECKS := check-slvt flat-timing scan-shift reset-xcheck check-bump-sources
+OWN_CHECKS := check-slvt flat-timing scan-shift reset-xcheck check-bump-sources exec-queue-long
 signoff: layout views-lane views-top images
 	status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -89,7 +89,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=exec_queue"
     ],
     "timescale": "1ns/1ps"
   },

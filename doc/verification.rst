@@ -70,6 +70,10 @@ Runs
      - oversized
      - Blocks whose literals and sequence bitstream exceed 8 KiB, with Huffman literals on every lane, and full blocks of Huffman literals alone on every lane.
      - R6
+   * - ``exec_queue``
+     - exec_queue
+     - Each lane's LANE_EXEC_CYCLES against a bound computed from ``exec_queue_seq.hex``. The bench models phase 4 as the sequences decoder giving one record every two cycles into a queue of seven commands, and the executor taking one cycle for every 8 bytes of a command (at least one). The bound is that model plus 399 cycles a unit: the 383 cycles from the decoder's start to its first record with predefined tables (measured in simulation of the frozen RTL, not given by the specification), and the 16 cycles a block spends in the executor's start, flush and front end. The run prints every lane's count and bound, and ``FIGURE exec_queue_cycles_of_bound`` with the highest ratio of the two.
+     - the executor's command queue
    * - ``reset_core``
      - a, then b
      - ``rst_n`` is asserted alone with input and output beats in flight. Stream b is offered from the release on, so its first beat waits for the first cycle with ``s_axis_tready`` high. The output of a before the reset must be a prefix of its expectation, and b's packets, status entries and counters must be exact, with no stale entry.
@@ -120,7 +124,8 @@ Not checked
 - Two writers of one lane bank in one cycle, which shows at no port.
 - Stale entries after an APB reset, beyond their order. A stale entry cannot be told from a late one, because the status may lag the output by an unspecified time.
 - An APB access that is open while ``apb_presetn`` is low.
-- Exact lane and checker counts of the errors case, and LANE_EXEC_CYCLES beyond its bound.
+- Exact lane and checker counts of the errors case, and LANE_EXEC_CYCLES beyond the cycles since reset outside ``exec_queue``.
+- The bound of ``exec_queue`` with long matches of 90 bytes or more. Their records overflow into the record queue in the literal buffer, which then gives fewer than one record every two cycles until the decoder has finished (about 0.4 a cycle over the unit). The case ``exec_queue_long`` (96 to 112 bytes) fails the bound on lane 0 with 2,188 cycles against 1,998 (``make exec-queue-long``, simulator seed 1), so ``exec_queue`` keeps its long matches to 80 to 86 bytes. The miss is open as ``exec_queue_long``, and that run stays out of the sign-off bench, whose runs must all pass for mutation testing.
 - The rate of a long frame of 1 KiB blocks (B1), for which there is no case yet.
 - CTRL bits other than IRQ_EN, and writes to read-only registers.
 - Unknown values, because Verilator simulates two states. The four-state reset simulation covers them after reset.
@@ -170,3 +175,21 @@ Before the RTL was written, every run passed against a replay model of ``zdec`` 
    * - ``order``
      - output stops in mid-case
      - no progress for 50000 cycles
+
+The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy, and ``exec_queue`` failed on every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANE_EXEC_CYCLES of the six lanes
+     - RTL as built
+     - one command fewer
+   * - measured
+     - 1,854 to 1,906
+     - 2,333 to 2,399
+   * - bound
+     - 2,126 to 2,187
+     - 2,126 to 2,187
+   * - highest share of the bound
+     - 0.872
+     - 1.098

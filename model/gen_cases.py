@@ -540,6 +540,101 @@ def case_b():
     return [b"".join(frames)], gaps, None
 
 
+# EXECUTOR QUEUE
+# Long matches alternate with runs of short sequences, so that the sequences
+# decoder sets the pace and the executor's command queue carries it through
+# each long match. exec_queue keeps its long matches to 80 to 86 bytes.
+# exec_queue_long takes 96 to 112 bytes: there the records overflow into the
+# record queue in the literal buffer, which gives fewer than one record
+# every two cycles while the decoder still writes to it, and the design
+# misses the bound (an open item). Lengths are in bytes.
+QUEUE_FRAMES = 6
+QUEUE_LONG = (80, 87)
+QUEUE_LONGER = (96, 113)
+QUEUE_SHORTS = (20, 27)
+QUEUE_OUTPUT = 8 * KIB - 64
+
+
+def queue_sequences(text, rng, long_range):
+    """Raw literals and sequences of one block of at most QUEUE_OUTPUT bytes.
+    Short sequences come first, until the long matches have 256 bytes to
+    reach into."""
+    lengths = []
+    offsets = []
+    position = 0
+    while True:
+        period = [] if position < 256 else [(rng.randrange(4), rng.randrange(*long_range))]
+        for _ in range(rng.randrange(*QUEUE_SHORTS)):
+            period.append((rng.randrange(1, 4), rng.randrange(3, 6)))
+        if position + sum(ll + ml for ll, ml in period) > QUEUE_OUTPUT:
+            break
+        for literal_length, match_length in period:
+            written = position + literal_length
+            if match_length > 8:
+                offsets.append(rng.randrange(256, min(written, 4 * KIB) + 1))
+            else:
+                offsets.append(rng.randrange(1, min(written, 16) + 1))
+            lengths.append((literal_length, match_length))
+            position = written + match_length
+    literals = text.take(sum(ll for ll, _ in lengths) + rng.randrange(8, 24))
+    return literals, [(ll, ml, offset + 3) for (ll, ml), offset in zip(lengths, offsets)]
+
+
+def queue_frames(seed, long_range):
+    text = sw.LogText(seed)
+    rng = random.Random(seed)
+    frames = []
+    for _ in range(QUEUE_FRAMES):
+        builder = sw.FrameBuilder()
+        builder.sequences_block(*queue_sequences(text, rng, long_range), "raw")
+        frames.append(valid(builder.frame()))
+    return [b"".join(frames)], None, None
+
+
+def case_exec_queue():
+    return queue_frames(1010, QUEUE_LONG)
+
+
+def case_exec_queue_long():
+    return queue_frames(1011, QUEUE_LONGER)
+
+
+# a decoder that keeps the sequences of every block
+class SequenceLog(zd.FrameDecoder):
+    def __init__(self, header):
+        super().__init__(header)
+        self.log = []
+
+    def decode_sequences(self, buf, pos, end, info):
+        sequences = super().decode_sequences(buf, pos, end, info)
+        self.log.append((info, sequences))
+        return sequences
+
+
+def sequence_lines(streams, result):
+    """A head word for every compressed unit (1, lane, literals after the
+    last sequence, sequence count), then a word for each of its sequences
+    (literal length, match length)."""
+    lengths = []
+    for stream in streams:
+        pos = 0
+        while pos < len(stream):
+            frame = zd.decode_frame(stream, pos)
+            decoder = SequenceLog(frame.header)
+            for block in frame.blocks:
+                decoder.decode_block(stream, block)
+            lengths.append(decoder.log)
+            pos = frame.end
+    lines = []
+    for frame, log in zip(result.frames, lengths):
+        require(len(frame.units) == len(log), f"frame {frame.number} has blocks without sequences")
+        for unit, (info, sequences) in zip(frame.units, log):
+            used = sum(ll for ll, _, _ in sequences)
+            lines.append((1 << 60) | (unit.lane << 56) | ((info.literals - used) << 32) | len(sequences))
+            lines += [(ll << 16) | ml for ll, ml, _ in sequences]
+    return lines
+
+
 CASE_LIST = {
     "formats": (case_formats, check_formats),
     "workload": (case_workload, None),
@@ -550,6 +645,13 @@ CASE_LIST = {
     "oversized": (case_oversized, check_oversized),
     "a": (case_a, None),
     "b": (case_b, None),
+    "exec_queue": (case_exec_queue, None),
+    "exec_queue_long": (case_exec_queue_long, None),
+}
+
+EXTRA_FILES = {
+    "exec_queue": ("seq", sequence_lines, "sequence lengths of every unit"),
+    "exec_queue_long": ("seq", sequence_lines, "sequence lengths of every unit"),
 }
 
 
@@ -610,6 +712,9 @@ def main(argv=None):
         build, check = CASE_LIST[name]
         streams, gaps, note = build()
         result = write_case(name, streams, gaps, args.out)
+        if name in EXTRA_FILES:
+            kind, lines, title = EXTRA_FILES[name]
+            write_hex(args.out / f"{name}_{kind}.hex", lines(streams, result), 16, f"{name}: {title}")
         if check:
             check(result)
         print(summary(name, streams, result) + (f", {note}" if note else ""))

@@ -17,6 +17,7 @@ module zdec_tb;
   localparam int UNDEFINED_TAIL_BYTES = 8192;
   localparam int ENTRY_MARGIN = 128;          // clk cycles a status entry may come before its packet ends
   localparam int SNAPSHOT_TRIES = 150;
+  localparam int SEQUENCE_LINES = 8192;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -95,6 +96,7 @@ module zdec_tb;
   logic [159:0] out_mem [LINES];
   logic [63:0]  status_mem [ENTRIES];
   logic [63:0]  counts_mem [16];
+  logic [63:0]  sequence_mem [SEQUENCE_LINES];
   int           in_first [2] = '{0, 0};
   int           in_end [2] = '{0, 0};
   int           out_first [2] = '{0, 0};
@@ -798,6 +800,89 @@ module zdec_tb;
     $display("FIGURE huffman_lookups_per_cycle %0.3f", lowest);
   endtask
 
+  // PHASE 4 BOUND
+  // A unit may take ALLOWANCE_CYCLES more than the model. The executor starts no earlier than the sequences decoder,
+  // whose first record came 383 cycles after its start with predefined tables in simulation of the frozen RTL, and a
+  // block spends 16 cycles in the executor's start, flush and front end.
+  localparam int DECODE_CYCLES = 2;           // cycles a sequence
+  localparam int QUEUE_COMMANDS = 7;          // decoded sequences queued ahead of the one executed
+  localparam longint ALLOWANCE_CYCLES = 383 + 16;
+
+  function automatic longint command_cycles(longint bytes);
+    return bytes > 8 ? (bytes + 7) / 8 : 1;
+  endfunction
+
+  // The decoder gives a record DECODE_CYCLES after the one before and holds it while QUEUE_COMMANDS records wait. A
+  // record leaves the queue when the executor starts it, and a command takes a cycle for every 8 bytes.
+  function automatic longint phase4_cycles(int first, int count, longint trailing);
+    longint started [QUEUE_COMMANDS];
+    longint delivered;
+    longint finished;
+    delivered = -DECODE_CYCLES;
+    finished = 0;
+    for (int k = 0; k < count; k++) begin
+      logic [63:0] line;
+      longint begin_cycle;
+      line = sequence_mem[first + k];
+      delivered += DECODE_CYCLES;
+      if (k >= QUEUE_COMMANDS && started[k % QUEUE_COMMANDS] > delivered)
+        delivered = started[k % QUEUE_COMMANDS];
+      begin_cycle = delivered > finished ? delivered : finished;
+      started[k % QUEUE_COMMANDS] = begin_cycle;
+      finished = begin_cycle + command_cycles(longint'(line[31:16]) + longint'(line[15:0]));
+    end
+    return finished + command_cycles(trailing);
+  endfunction
+
+  task automatic check_exec_cycles(string name);
+    longint bound [LANES] = '{default: 0};
+    longint model [LANES] = '{default: 0};
+    int units [LANES] = '{default: 0};
+    int line_index;
+    real highest;
+    logic [63:0] line;
+
+    require_file(case_file(name, "seq"));
+    if (failed)
+      return;
+    $readmemh(case_file(name, "seq"), sequence_mem);
+    line_index = 0;
+    while (line_index < SEQUENCE_LINES && sequence_mem[line_index] != '1) begin
+      int lane;
+      int count;
+      longint cycles;
+      line = sequence_mem[line_index];
+      if (line[63:60] != 4'h1 || int'(line[59:56]) >= LANES)
+        fail($sformatf("bad head line %0d in %s", line_index, case_file(name, "seq")));
+      lane = int'(line[59:56]);
+      count = int'(line[31:0]);
+      if (line_index + 1 + count > SEQUENCE_LINES)
+        fail($sformatf("%s does not fit the bench array", case_file(name, "seq")));
+      cycles = phase4_cycles(line_index + 1, count, longint'(line[55:32]));
+      model[lane] += cycles;
+      bound[lane] += cycles + ALLOWANCE_CYCLES;
+      units[lane]++;
+      line_index += 1 + count;
+    end
+
+    highest = 0.0;
+    for (int n = 0; n < LANES; n++) begin
+      if (units[n] != lane_units[n])
+        fail($sformatf("%s lists %0d units of lane %0d, LANE_UNITS is %0d", case_file(name, "seq"), units[n], n,
+                       lane_units[n]));
+      if (units[n] == 0)
+        continue;
+      $display("lane %0d: %0d units, LANE_EXEC_CYCLES %0d, bound %0d (model %0d)", n, units[n], lane_exec_cycles[n],
+               bound[n], model[n]);
+      if (real'(lane_exec_cycles[n]) / real'(bound[n]) > highest)
+        highest = real'(lane_exec_cycles[n]) / real'(bound[n]);
+      if (lane_exec_cycles[n] > bound[n])
+        fail($sformatf("LANE_EXEC_CYCLES of lane %0d is %0d, above the bound of %0d", n, lane_exec_cycles[n],
+                       bound[n]));
+    end
+    $display("FIGURE exec_queue_cycles_of_bound %0.3f", highest);
+  endtask
+
   // RESETS
   // Resets are driven at falling edges of their own clock.
   task automatic release_resets();
@@ -859,6 +944,8 @@ module zdec_tb;
     end
     if (test == "long_frame")
       report_rate("long_frame_bytes_per_cycle");
+    if (test == "exec_queue" || test == "exec_queue_long")
+      check_exec_cycles(test);
   endtask
 
   task automatic run_reset_core();
@@ -1055,6 +1142,8 @@ module zdec_tb;
     end
     for (int i = 0; i < 16; i++)
       counts_mem[i] = '0;
+    for (int i = 0; i < SEQUENCE_LINES; i++)
+      sequence_mem[i] = '1;
 
     if (!$value$plusargs("test=%s", test))
       fail("no +test given");
@@ -1071,7 +1160,8 @@ module zdec_tb;
     else if (test == "reset_apb")
       run_reset_apb();
     else if (test == "workload" || test == "long_frame" || test == "formats" || test == "passthrough"
-             || test == "errors" || test == "order" || test == "oversized")
+             || test == "errors" || test == "order" || test == "oversized" || test == "exec_queue"
+             || test == "exec_queue_long")
       run_plain();
     else
       fail($sformatf("unknown test %s", test));
