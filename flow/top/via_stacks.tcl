@@ -8,7 +8,7 @@ namespace eval via_stacks {
     variable cut_v5 {0.024 0.032} ;# x and y, the kit's V5 (V5.W.1 on y)
     variable cut_v67 0.032        ;# V6 and V7 are square (V6.W.1, V7.W.1)
     variable enclosure 0.011      ;# V5.M5, V6.M6 and V7.M7 EN.1
-    variable pad_gap 0.040        ;# between M6 pads; M6.S.1 asks 0.032
+    variable pad_gap 0.072        ;# the M6 spacing table beside shapes over 33 nm wide
     variable max_m6_height 0.640  ;# M6.W.2
     variable m6_quantum 0.064     ;# M6.W.3: no height of an even multiple of 32 nm
     variable max_group_rows 8
@@ -126,9 +126,17 @@ proc via_stacks::replace {net_name} {
     # STACKS
     set stacks {}
     set count {56 0 67 0 78 0}
+    set fills {}
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} { continue }
+            # The grid bridges the stack's M6 pads with fill as tall as the
+            # array, which would join the new pads again.
+            if {![$sbox isVia]} {
+                if {[$sbox getWireShapeType] eq "DRCFILL" && [[$sbox getTechLayer] getName] in {M6 M7}} {
+                    dict lappend fills [$sbox xCenter] $sbox
+                }
+                continue
+            }
             set via [$sbox getBlockVia]
             if {$via eq "NULL"} { continue }
             set pair "[[$via getBottomLayer] getName][[$via getTopLayer] getName]"
@@ -155,6 +163,7 @@ proc via_stacks::replace {net_name} {
         dict lappend by_column $vx $s
     }
     set made 0
+    set removed 0
     dict for {vx list} $by_column {
         set tops [lsearch -all -inline -index 0 $list 78]
         foreach t $tops {
@@ -176,6 +185,18 @@ proc via_stacks::replace {net_name} {
             lassign [vias $block $m5_w $height] v56 v67 v78
             set type [$sbox getWireShapeType]
             foreach old $members { odb::dbSBox_destroy $old }
+            if {[dict exists $fills $vx]} {
+                set kept {}
+                foreach fill [dict get $fills $vx] {
+                    if {[$fill yMin] >= $y0 && [$fill yMax] <= $y1} {
+                        odb::dbSBox_destroy $fill
+                        incr removed
+                    } else {
+                        lappend kept $fill
+                    }
+                }
+                dict set fills $vx $kept
+            }
             foreach via [list $v56 $v67 $v78] {
                 odb::dbSBox_create $swire $via $vx $yc $type
             }
@@ -185,6 +206,11 @@ proc via_stacks::replace {net_name} {
     if {$made != [dict get $count 78]} {
         error "via_stacks: $net_name replaced $made of [dict get $count 78] stacks"
     }
-    puts "via_stacks: $net_name: $made stacks from M5 to M8 replaced"
+    set left 0
+    dict for {vx list} $fills { incr left [llength $list] }
+    if {$left > 0} {
+        error "via_stacks: $net_name keeps $left fill shapes on M6 or M7 outside the stacks"
+    }
+    puts "via_stacks: $net_name: $made stacks from M5 to M8 replaced, $removed fill shapes removed"
     return $made
 }
