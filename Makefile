@@ -19,7 +19,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 # The testbench, its design rules, coverage, mutants and the lock at both
-# levels. The top's mutants stand open in signoff/pending.
+# levels.
 bench-signoff:
 	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec_lane
