@@ -226,3 +226,30 @@ and macros over the core, with the lanes counted as macros at the top.
      - not kept
      - 0
      - 79.9%
+   * - 15
+     - top
+     - 7acecd8
+     - GDS and views
+     - +34.8 / 0
+     - +13.5
+     - 75
+     - 0
+     - 80.0%
+   * - 16
+     - top
+     - working copy after 7acecd8 (grid fill removed, 40 nm M6 gaps)
+     - GDS (not kept)
+     - +23.0 / 0
+     - +5.2
+     - 101
+     - 44,748 (M6 spacing)
+     - 79.9%
+   * - 17
+     - top
+     - 563b4b2
+     - GDS and views
+     - +32.7 / 0
+     - +5.7
+     - 83
+     - 0
+     - 79.9%
