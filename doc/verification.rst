@@ -193,3 +193,51 @@ The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`
    * - highest share of the bound
      - 0.872
      - 1.098
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw at the top (run mut16 on commit b81f533) caught 26
+of 30 mutants and 18 of 20 in control logic. The six survivors below stay
+as known weaknesses of the bench. Sign-off did not try them for
+differences that no output uses, since the design is too large for that
+search; the reasons given are read from the RTL, and no run showed that
+they change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+     - What could reach it
+   * - ``zdec_lane_arbiter.sv:44``, bit 26 of the bank address compare
+       constant inverted, in ``bank_wdata``
+     - the changed term selects write data for a bank that no port
+       writes in that cycle, and a bank writes only under its own enable
+     - a check of the write data on every bank, written or not, which
+       the bench does not make
+   * - ``zdec_fse_builder.sv:391``, bit 3 of ``state`` stuck at 0 after
+       ``position <= position_next``
+     - the assignment runs only in the states S_NEXT and S_READ, whose
+       codes have bit 3 clear
+     - none from the ports; an assertion on the state encoding
+   * - ``zdec_lane_port_buffer.sv:29``, reset of ``skid_valid`` removed
+     - the skid entry empties within two cycles of reset and every reset
+       lasts four
+     - a reset shorter than the synchronizers allow, which the
+       specification rules out
+   * - ``zdec_xxh_csa.sv:13``, bit 0 of ``b & c`` inverted
+     - in this instance of the adder both inputs of that bit are tied to
+       0 by the constant multiplier
+     - none; the term is constant in this use
+   * - ``zdec_ring_sender.sv:247`` (control), ``snoop_data`` loaded every
+       cycle
+     - the value is sent the cycle after ``snoop_hit`` and no other load
+       comes between
+     - a case where a write lands on the snooped address in the cycle
+       after the hit, which the ring's timing does not give in any run
+   * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` low while
+       the head waits
+     - the skid entry goes unused, which only costs cycles; no run hung
+       and the ring's rate is not bounded by a run
+     - a bound on the ring's beats a cycle under back-pressure
