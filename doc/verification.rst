@@ -210,10 +210,10 @@ they change nothing.
    * - Mutant
      - Why no run sees it
      - What could reach it
-   * - ``zdec_lane_arbiter.sv:44``, bit 26 of the bank address compare
-       constant inverted, in ``bank_wdata``
-     - the changed term selects write data for a bank that no port
-       writes in that cycle, and a bank writes only under its own enable
+   * - ``zdec_lane_arbiter.sv:44``, bit 26 of the constant that
+       ``bank_wdata`` takes when no port is granted inverted
+     - the changed value reaches a bank only in a cycle in which no port
+       writes it, and a bank writes only under its own enable
      - a check of the write data on every bank, written or not, which
        the bench does not make
    * - ``zdec_fse_builder.sv:391``, bit 3 of ``state`` stuck at 0 after
@@ -234,8 +234,8 @@ they change nothing.
        cycle
      - the value is sent the cycle after ``snoop_hit`` and no other load
        comes between
-     - a case where a write lands on the snooped address in the cycle
-       after the hit, which the ring's timing does not give in any run
+     - none found from the ports: the sender pushes the value in the
+       cycle after the hit, before any later load
    * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` low while
        the head waits
      - the skid entry goes unused, which only costs cycles; no run hung
