@@ -36,21 +36,84 @@ foreach block $blocks {
     read_spef -reduce -path [get_full_name $block] $::env(BLOCK_SPEF)
 }
 
+# PORT REFERENCE
+# The SDC counts the port budgets from the register whose clock arrives
+# nearest the mean arrival of the registers (at_mean_arrival). The top
+# level's own timing, with each lane as a block, takes that mean over the
+# top's registers alone. Here the lanes are flat, so their registers would
+# join the mean and move the reference earlier (386 ps against 409 ps of
+# clock latency at FF on run 17). Each time the SDC reads the sign-off's
+# helpers, their list of clock sinks is wrapped so that it leaves out every
+# pin inside a lane, and both sessions count from the same reference.
+set ::flat_block_paths [lmap block [get_cells -filter "ref_name == $::env(BLOCK)" *] { get_full_name $block }]
+proc ::flat_in_block {name} {
+    foreach path $::flat_block_paths {
+        if {[string first "$path/" $name] == 0} { return 1 }
+    }
+    return 0
+}
+proc ::flat_wrap_sinks {} {
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        # {corner {pin latency}}
+        rename ::clock_arrival::sinks ::clock_arrival::sinks_with_blocks
+        proc ::clock_arrival::sinks {clock} {
+            set found {}
+            set kept 0
+            set left 0
+            dict for {corner pins} [::clock_arrival::sinks_with_blocks $clock] {
+                dict for {pin time} $pins {
+                    if {[::flat_in_block [get_full_name $pin]]} { incr left; continue }
+                    dict set found $corner $pin $time
+                    incr kept
+                }
+            }
+            puts "flat_timing: port reference of $clock over $kept clock sinks of the top, $left in the blocks left out"
+            return $found
+        }
+    } elseif {[info commands ::clock_arrival::latencies] ne ""} {
+        # {clock {pin {corner latency}}}
+        rename ::clock_arrival::latencies ::clock_arrival::latencies_with_blocks
+        proc ::clock_arrival::latencies {{skip {}}} {
+            set found {}
+            set kept 0
+            set left 0
+            dict for {clock pins} [::clock_arrival::latencies_with_blocks $skip] {
+                dict for {pin corners} $pins {
+                    if {[::flat_in_block [sta::get_full_name $pin]]} { incr left; continue }
+                    dict set found $clock $pin $corners
+                    incr kept
+                }
+            }
+            puts "flat_timing: port reference over $kept clock sinks of the top, $left in the blocks left out"
+            return $found
+        }
+    } else {
+        puts stderr "flat_timing: the SDC's helpers define no list of clock sinks to wrap"
+        exit 1
+    }
+    incr ::flat_wrapped
+}
+set ::flat_wrapped 0
+proc ::flat_after_source {command code result op} {
+    if {$code == 0 && [string match "*/signoff/sdc.tcl" [lindex $command end]]} { ::flat_wrap_sinks }
+}
+trace add execution source leave ::flat_after_source
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+trace remove execution source leave ::flat_after_source
+if {$::flat_wrapped == 0} {
+    puts "flat_timing: note: the SDC reads none of the sign-off's helpers, so no port budget counts from a mean clock arrival"
+}
 
 # FIGURES
 # Every path is judged. The paths that start at a register or a memory's
 # clock pin and end at a register or a memory's input are also reported
-# apart from those through the top's ports: the port budgets count from the
-# mean clock arrival of the registers, which in a flat session takes in
-# every lane register, where the top level's own timing counts the top's
-# registers alone, so the two place the port reference apart (389 ps
-# against 474 ps at FF in run 14).
+# apart from those through the top's ports.
 set memories {}
 foreach macro $::env(MACROS) {
     set memories [concat $memories [get_cells -hierarchical -quiet -filter "ref_name == $macro" *]]

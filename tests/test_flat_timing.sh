@@ -106,6 +106,24 @@ if run "$work/missing.sdc"; then
     failures=$((failures + 1))
 fi
 
+# Port budgets from the mean clock arrival: the sinks inside the blocks are
+# left out of the reference, as at the top level with each block as a macro.
+cat > "$work/mean.sdc" <<'SDC'
+create_clock -name clk -period 1176 [get_ports clk]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] 100 [get_ports d]
+set_output_delay {*}[at_mean_arrival clk] 0 [get_ports q]
+SDC
+if ! run "$work/mean.sdc"; then
+    echo "FAIL: a design that meets 1176 ps from the mean clock arrival was refused"
+    tail -5 "$work/log.txt"
+    failures=$((failures + 1))
+elif ! grep -q "port reference of clk over 0 clock sinks of the top, 2 in the blocks left out" "$work/log.txt"; then
+    echo "FAIL: the two block registers were not left out of the port reference"
+    grep "port reference\|flat_timing" "$work/log.txt" | head -5
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "test_flat_timing: $failures failures"
     exit 1
