@@ -305,8 +305,8 @@ test-checks: test-slvt test-flat-timing test-scan-shift test-reset-xcheck
 
 # CI
 # The lane through global placement with its checks, then equivalence, then
-# the floorplan rules.
-ci-flow: test-no-256x128 check-lane-stage
+# the floorplan rules, and the tests of the SLVT and flat-timing scripts.
+ci-flow: test-no-256x128 test-slvt test-flat-timing check-lane-stage
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eq-lane LANE_LAST_DEF=$(LANE)/4_global_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan LANE_LAST_DEF=$(LANE)/4_global_place.def TOP_LAST_DEF=
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-floorplan
