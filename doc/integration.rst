@@ -56,6 +56,14 @@ that no other corner's delays leak into it. The view is written after the
 ports' driving cell is taken off, because the timing model would otherwise
 count that cell into every arc, and the level above drives the pins itself.
 
+Flat timing across the levels (``make flat-timing``) reads each level's
+final netlist and parasitics, the lanes by instance path. The top's port
+budgets count from the register whose clock arrives nearest the mean
+arrival of the top's own registers, as in the top's timing with each lane
+as a block; the lanes' registers are left out of that mean, which would
+otherwise move the reference earlier by the lanes' shorter clock latency
+(386 ps against 409 ps at FF on layout run 17).
+
 Boundary budgets
 ----------------
 
