@@ -241,3 +241,39 @@ they change nothing.
      - the skid entry goes unused, which only costs cycles; no run hung
        and the ring's rate is not bounded by a run
      - a bound on the ring's beats a cycle under back-pressure
+
+The lane's own draw passes its bar, and in the lane's whole run of
+2026-12-23 (``make signoff`` in a clean clone of commit f83693d) eight
+mutants survived. They are listed here as weaknesses of the bench; none
+has a better test yet, and they were not analysed one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+   * - ``zdec_huf_fse_weights.sv:278``, ``rst_n`` stuck at 1 in the reset of
+       the weight decoder, in the logic of ``norm``
+     - all
+   * - ``zdec_lit_decoder.sv:809``, bit 7 of ``a_next_base`` stuck at 1 in
+       the reset branch
+     - all
+   * - ``zdec_lane.sv:883``, the case match for ``UNIT_RAW`` stuck at 1, in
+       the logic of the ring sender's ``size_known``
+     - all
+   * - ``zdec_lane_output.sv:109``, ``!hist_req`` stuck at 1, in the logic
+       of the output buffer's ``in_valid`` (the error beat no longer waits
+       for the history request)
+     - all
+   * - ``zdec_fse_builder.sv:303``, the case match for ``if (start)`` stuck
+       at 1, in the logic of the offset builder's ``symbol``
+     - control
+   * - ``zdec_lit_decoder.sv:1283``, ``finished`` stuck at 0 in the FINISH
+       state
+     - control
+   * - ``zdec_lane.sv:464``, ``!reset_n`` stuck at 0 in
+       ``!reset_n || unit_clear``, in the logic of ``exec_start``
+     - control
+   * - ``zdec_fse_builder.sv:306``, ``mode == 2'd1`` stuck at 0, in the
+       logic of the match-length builder's ``step``
+     - control
