@@ -157,15 +157,15 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - medium
      - The M8 straps straddle the pin middles of both lane rows, 0.5 um from each rail's strap, with the pitch derived from the rows, and the M8 and M9 straps alternate VSS and VDD at 1.0 um.
      - The grid script's own check of the strap distances (seen to fail on an offset moved by 0.4 um). IR sign-off of layout runs 13 and 14. The stacked vias from M8 to M5 broke M6.W.2 and V7.M7.EN.1 in the DRC of run 14 (top_drc); see L3.
-   * - L3
-     - The grid generator joins each M5 strap to each 1.6 um M8 strap by arrays of V5, V6 and V7 as tall as the M8 strap. The M6 pad between them is 1.536 um tall against 0.64 um (M6.W.2, 4,906 markers), the end V7 cut has no M7 enclosure (V7.M7.EN.1, 766), and the generator's M6 fill across each stack joins any split pads again (layout runs 14 and 15).
-     - high
-     - Every M5-to-M8 stack is rebuilt after the grid: V5 and V6 cuts in groups of at most seven rows, each on its own M6 pad under 0.64 um and 0.072 um from the next as the M6 spacing table asks, one M7 pad 11 nm past the end cuts, and the M6 and M7 fill inside the stacks removed. The script stops on a pad over the limit and on any fill left.
-     - DRC of the whole sign-off of layout run 17 (no judged marker in 660 of 3,300 windows), IR drop 1.72% VDD and 1.64% VSS in the same run.
    * - L2
      - Sign-off's extraction gives a 0.16 um M7 wire the resistance of a least-width one, so the wide rule on lane-crossing nets bought no resistance there, took about four tracks a net, and the worst net was routed round to 5.6 kohm: one slew pin over 0.32 ns in layout runs 11 and 12.
      - medium
      - Nets spanning more than 150 um keep the least M7 width with one free track on each side.
      - Electrical sign-off of layout runs 13 and 14: worst slew 0.229 ns and 0.231 ns.
+   * - L3
+     - The grid generator joins each M5 strap to each 1.6 um M8 strap by arrays of V5, V6 and V7 as tall as the M8 strap. The M6 pad between them is 1.536 um tall against 0.64 um (M6.W.2, 4,906 markers), the end V7 cut has no M7 enclosure (V7.M7.EN.1, 766), and the generator's M6 fill across each stack joins any split pads again (layout runs 14 and 15).
+     - high
+     - Every M5-to-M8 stack is rebuilt after the grid: V5 and V6 cuts in groups of at most seven rows, each on its own M6 pad under 0.64 um and 0.072 um from the next as the M6 spacing table asks, one M7 pad 11 nm past the end cuts, and the M6 and M7 fill inside the stacks removed. The script stops on a pad over the limit and on any fill left.
+     - DRC of the whole sign-off of layout run 17 (no judged marker in 660 of 3,300 windows), IR drop 1.72% VDD and 1.64% VSS in the same run.
 
 Findings seen but not worked through, left to the designers: the finalizer's rate on many tiny frames, bank conflicts between literal copy and bitstream refill, balancing the top's clock tree to the lanes' internal latency, and routing demand in the south strip.
