@@ -253,3 +253,70 @@ and macros over the core, with the lanes counted as macros at the top.
      - 83
      - 0
      - 79.9%
+
+Sign-off runs
+-------------
+
+Runs of the sign-off command whose figures the documents quote. ``--only``
+runs of the top count each lane at lane_full3's 58.13 mW through a copy of
+the configuration; the whole runs take the lane's own run instead. DRC
+counts judged markers in the windows drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and layout
+     - Commit
+     - Checks
+     - Result
+     - Excerpt
+   * - lane_full3
+     - lane, run 08
+     - 572f99f
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/lane_full3.txt``
+   * - top_full3
+     - top, run 11
+     - fd15254
+     - whole, stopped before drc, goals, levels ended
+     - electrical and ir failed
+     - ``signoff/top_full3_partial.txt``
+   * - top_full4
+     - top, run 14
+     - 5c0d625
+     - whole, stopped in drc
+     - 24 checks passed
+     - ``signoff/top_full4_partial.txt``
+   * - top_drc
+     - top, run 14
+     - 681fb87
+     - drc
+     - M6.W.2 4,906, V7.M7.EN.1 766
+     - ``signoff/top_run14_drc.txt``
+   * - s15, s15drc
+     - top, run 15
+     - 7acecd8
+     - slack, electrical, power, ir; drc
+     - passed; M6.W.2 4,990
+     - ``signoff/top_run15_timing_ir.txt``, ``signoff/top_run15_drc.txt``
+   * - mut16
+     - top, RTL and bench
+     - b81f533
+     - mutants
+     - 26 of 30, control 18 of 20 (failed on the stale pending row)
+     - ``signoff/top_mutants_b81f533.txt``
+   * - clean f83693d, lane
+     - lane, run 08
+     - f83693d (clean clone, ``make signoff``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/lane_clean_f83693d.txt``
+   * - clean f83693d, top
+     - top, run 17
+     - f83693d (clean clone, ``make signoff``)
+     - whole
+     - 27 passed, goals open, drc 0 judged markers but failed on the stale
+       pending row
+     - ``signoff/top_clean_f83693d.txt``
