@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - One feed point per bump read 2.7% at 1.6 W/mm2, against the top's 2.0% share, and the lane macros alone give about 0.8 W/mm2. Not proved either way.
      - medium
      - Sign-off feeds the M9 straps under each 16 um pad, 50 um pitch per rail, and the M8 and M9 widths follow a lane power estimate.
-     - Power and IR-drop sign-off at both levels in the first full pass. Lane: within 1% (lane_full3). Top: 5.92% on the first grid (layout run 08), 1.69% VDD and 1.64% VSS on layout run 14 (sign-off run s14); see L1.
+     - Power and IR-drop sign-off at both levels in the first full pass. Lane: within 1% (lane_full3). Top: 5.92% on the first grid (layout run 08), 1.69% VDD and 1.64% VSS on layout run 14 (sign-off run s14), 1.72% VDD and 1.64% VSS on layout run 17 (whole run from the clean clone of f83693d); see L1 and L3.
    * - R12
      - An empty raw last block left no beat to carry tlast, and unit sizes of 1 to 7 mod 8 needed realignment at the merge.
      - medium
