@@ -232,10 +232,10 @@ they change nothing.
      - none; the term is constant in this use
    * - ``zdec_ring_sender.sv:247`` (control), ``snoop_data`` loaded every
        cycle
-     - the value is sent the cycle after ``snoop_hit`` and no other load
-       comes between
-     - none found from the ports: the sender pushes the value in the
-       cycle after the hit, before any later load
+     - ``snoop_data`` is read only in the cycle after ``snoop_hit``
+       (``snoop_take``), and then holds the executor's write data of the
+       hit cycle both in the design and in the mutant (read from the RTL)
+     - none: no output can differ
    * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` low while
        the head waits
      - the skid entry goes unused, which only costs cycles; no run hung
