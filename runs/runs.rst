@@ -320,3 +320,9 @@ counts judged markers in the windows drawn.
      - 27 passed, goals open, drc 0 judged markers but failed on the stale
        pending row
      - ``signoff/top_clean_f83693d.txt``
+   * - 81a3c35
+     - top, run 17
+     - 81a3c35 (build of the clean clone, pending row zdec:drc removed)
+     - whole
+     - SIGNOFF OPEN, 28 passed, goals open
+     - ``signoff/top_81a3c35.txt``
