@@ -132,6 +132,10 @@ pending row of the earlier DRC fault, under which nothing failed:
     slack hold/func/FF 0.001679 ns (at least 0), s_axis_tdata[32] to u_parser.capture_data[32]$_DFFE_PP_/D
     ir drop/VDD 1.7153 % (at most 2), 12 mV at u_lane_3 (553.927, 388.398)
 
+With that row removed (commit 81a3c35), a second whole run on the same
+build (``runs/signoff/top_81a3c35.txt``) passed drc (3 of 3 items) and
+ended SIGNOFF OPEN: 28 passed, goals open on the sustained rate.
+
 The routes moved with the new obstructions on M6 and M7, which accounts
 for the router's better setup figure; the same rst_n path to the reset
 synchronizer is still the worst setup path in sign-off. Hold at FF is now
