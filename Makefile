@@ -10,7 +10,7 @@ include formal/model.mk
 SIGNOFF := signoff
 JOBS ?= 4
 
-.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long
+.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long rate-profile
 
 # CI
 ci: test-model bench-signoff ci-flow early-signoff
@@ -34,6 +34,19 @@ exec-queue-long: $(SIM_MODELS)
 	$(call simulate,$(EXEC_LONG)/files.f,zdec_tb,1) +test=exec_queue_long > $(EXEC_LONG)/simulation.log 2>&1
 	grep -E 'LANE_EXEC_CYCLES|FIGURE|BENCH' $(EXEC_LONG)/simulation.log
 	test "$$(tail -n 1 $(EXEC_LONG)/simulation.log)" = "BENCH PASS"
+
+# Where the executor's cycles go in the sustained workload and the long
+# frame. The figures are a profile, not a check, so it stays out of CI.
+PROFILE := build/rate_profile
+rate-profile: $(SIM_MODELS)
+	@mkdir -p $(PROFILE)
+	printf '%s\n' $(SIM_MODELS) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(RTL) \
+		tb/zdec_tb_stream_check.sv tb/zdec_tb.sv tb/profile/exec_profile.sv > $(PROFILE)/files.f
+	for run in workload long_frame; do \
+		$(call simulate,$(PROFILE)/files.f,zdec_tb,1) +test=$$run > $(PROFILE)/$$run.log 2>&1; \
+		test "$$(grep -c '^BENCH PASS' $(PROFILE)/$$run.log)" = 1; \
+		grep -E '^(FIGURE|PROFILE)' $(PROFILE)/$$run.log | tee $(PROFILE)/$$run.txt; \
+	done
 
 # Constraints and taps of both levels before routing.
 early-signoff: global-place-lane synth-top
