@@ -372,6 +372,10 @@ def case_errors():
     first.append(truncated(sw.cut_after_block(frame, 0), "between"))
     streams.append(b"".join(first))
 
+    # Huffman tree descriptions that fail before the table exists, in blocks that are not last
+    broken_trees = [_bad_tree_frame(text, "direct"), log_frame(text, [1400], 3),
+                    _bad_tree_frame(text, "fse")]
+
     # truncated inside the checksum
     second = [log_frame(text, [1500, 1500], 3), log_frame(text, [900], 3)]
     frame = log_frame(text, [2200, 2200], 3)
@@ -384,9 +388,35 @@ def case_errors():
     third.append(truncated(sw.cut_inside_block(frame, 1), "block"))
     streams.append(b"".join(third))
 
-    streams.append(log_frame(text, [2100, 2100], 3) + log_frame(text, [3333], 3))
+    streams.append(b"".join(broken_trees) + log_frame(text, [2100, 2100], 3)
+                   + log_frame(text, [3333], 3))
     gap_rng = random.Random(506)
     return streams, (lambda beat: gap_rng.choice([0] * 10 + [2, 9])), None
+
+
+def _bad_tree_frame(text, weights_mode):
+    """Block 1 has its Huffman weights all zero (direct) or an accuracy log of 20
+    (FSE), and a raw block follows it."""
+    builder = sw.FrameBuilder()
+    builder.content_block(text.take(2500), "huffman", 4, weights_mode)
+    literals = text.take(1500)
+    section, _ = sw.encode_literals(literals, "huffman", None, 4, weights_mode)
+    sequences, _ = sw.encode_sequences([], ("predefined",) * 3, [None] * 3)
+    body = bytearray(section + sequences)
+
+    # tree description after a literals header of 3 to 5 bytes
+    start = 3 + max(0, ((body[0] >> 2) & 3) - 1)
+    if weights_mode == "direct":
+        for index in range(start + 1, start + 1 + (body[start] - 127 + 1) // 2):
+            body[index] = 0
+    else:
+        body[start + 1] |= 0x0F
+
+    builder.corrupt_body(bytes(body))
+    builder.raw(text.take(300))
+    frame = corrupt(builder.frame(content_size=None))
+    require("Huffman weights" in zd.decode_frame(frame).error, "tree fault not reported")
+    return frame
 
 
 def _offset_frame(text):
