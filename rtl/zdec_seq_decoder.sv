@@ -570,18 +570,19 @@ module zdec_seq_decoder (
   // LITERAL BUFFER REQUESTS
 
   // A record skips the queue while the queue is empty and nothing is read from it.
-  // Bitstream reads go first because the decoding loop waits on them, and record
-  // reads last because the record queue absorbs the delay.
+  // Bitstream reads go first because the decoding loop waits on them. A record read
+  // goes ahead of a record write, so that a queue filled behind a long match drains
+  // at the executor's pace while the engine waits.
   assign lb_free = !lb_req || lb_gnt;
   assign copy_pop = lb_free && copy_active && copy_fifo_count != 3'd0;
   assign fetch_load = lb_free && !copy_pop && state == S_DECODE && fetch_want && {1'b0, fetch_addr} >= copied_floor;
   assign bypass = state == S_DECODE && record_valid && !record_overflow && queue_count == 11'd0 && out_inflight == 2'd0 &&
                   out_count != 2'd2;
-  assign queue_push = lb_free && !copy_pop && !fetch_load && !bypass && state == S_DECODE && record_valid &&
+  assign queue_pop = lb_free && !copy_pop && !fetch_load && state == S_DECODE && queue_count != 11'd0 &&
+                     {1'b0, out_count} + {1'b0, out_inflight} < 3'd2;
+  assign queue_push = lb_free && !copy_pop && !fetch_load && !queue_pop && !bypass && state == S_DECODE && record_valid &&
                       !record_overflow &&
                       queue_count != queue_capacity;
-  assign queue_pop = lb_free && !copy_pop && !fetch_load && !queue_push && state == S_DECODE && queue_count != 11'd0 &&
-                     {1'b0, out_count} + {1'b0, out_inflight} < 3'd2;
   assign record_take = queue_push || bypass;
 
   always_ff @(posedge clk) begin

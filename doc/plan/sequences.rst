@@ -18,7 +18,7 @@ Operation
 1. The header parser reads the section from byte ``seq_offset`` of the history ring, one field every two to four cycles. ``hdr_done`` and ``seq_count`` follow. A section of 0 sequences ends here, and so does a section that is corrupt or oversized.
 2. The three builders start in parallel when the header is parsed. A table in repeat mode waits for the imported description. At the same time the bitstream words are copied from the history ring to the literal buffer, word for word without realignment, so that the bitstream ends in word ``lit_base / 8 + w - 1``. The copy runs from the top word down, one word a cycle when both ports grant, and ``hist_free`` rises when it is complete.
 3. When all three tables are built and the top word is copied, the engine reads the bitstream backwards and decodes the sequences. It fetches only words that are already copied, and the copy has the first claim on the literal-buffer port.
-4. Each record goes straight to the output register while the record queue is empty and nothing is read from it. Otherwise it is written to the queue and read back in order. ``done`` is a pulse in the cycle in which the last record is taken.
+4. Each record goes straight to the output register while the record queue is empty and nothing is read from it. Otherwise it is written to the queue and read back in order. A read of the queue goes ahead of a write whenever the output register has room, and the engine waits meanwhile. Records that queued up while the executor was busy with a long match therefore drain first, and do not share the port with new records. ``done`` is a pulse in the cycle in which the last record is taken.
 
 The literal buffer from ``lit_base`` to its end belongs to the decoder during the unit. The bitstream takes ``w = floor((block_size - 1) / 8) - floor(s / 8) + 1`` words, where ``s`` is the byte offset of the bitstream in the block. The record queue takes the remaining ``1024 - lit_base / 8 - w`` words and must have at least 4 of them. A section that leaves fewer is reported with ``seq_oversized`` and not decoded.
 
@@ -37,7 +37,7 @@ The three FSE states advance together in a loop of two cycles. The state itself 
    * - 2 (read)
      - The macros give the three entries, and the low state bit selects the half of an LL or ML word. The six field depths of the next step are formed from the entries as sums of three numbers each. The window for the next step (96 bits from the top of the unread bitstream) is formed from a cache of four bitstream words.
 
-One sequence takes two cycles when the next bitstream words are in the cache. The engine fetches a word whenever the cache has room, ahead of record writes and reads on the decoder's literal-buffer port. The largest step is 89 bits (31 offset, 16 match-length and 16 literal-length extra bits, then 9, 9 and 8 state bits), which always fits in the 96-bit window.
+One sequence takes two cycles when the next bitstream words are in the cache. The engine fetches a word whenever the cache has room, ahead of record reads and writes on the decoder's literal-buffer port. The largest step is 89 bits (31 offset, 16 match-length and 16 literal-length extra bits, then 9, 9 and 8 state bits), which always fits in the 96-bit window.
 
 The order of fields in the bitstream is that of the format: the initial LL, OF and ML states, then for every sequence the OF, ML and LL extra bits followed, except after the last sequence, by the LL, ML and OF state bits. The initial states take one step of their own with zero baselines.
 
