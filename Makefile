@@ -33,7 +33,8 @@ exec-queue-long: $(SIM_MODELS)
 		tb/zdec_tb_stream_check.sv tb/zdec_tb.sv > $(EXEC_LONG)/files.f
 	$(call simulate,$(EXEC_LONG)/files.f,zdec_tb,1) +test=exec_queue_long > $(EXEC_LONG)/simulation.log 2>&1
 	grep -E 'LANE_EXEC_CYCLES|FIGURE|BENCH' $(EXEC_LONG)/simulation.log
-	test "$$(tail -n 1 $(EXEC_LONG)/simulation.log)" = "BENCH PASS"
+	test "$$(grep -c '^BENCH PASS' $(EXEC_LONG)/simulation.log)" = 1
+	! grep -q 'BENCH FAIL' $(EXEC_LONG)/simulation.log
 
 # Where the executor's cycles go in the sustained workload and the long
 # frame. The figures are a profile, not a check, so it stays out of CI.
