@@ -60,7 +60,7 @@ Runs
      - tuser 1 and 2, codes 4 to 6
    * - ``errors``
      - errors
-     - Corrupt, truncated and checksum frames between valid ones. Counts are not exact for this case.
+     - Corrupt, truncated and checksum frames between valid ones, among them two Huffman trees that fail before their table is built, each in a block that is not the last of its frame. Counts are not exact for this case.
      - R7, C4, C5, M1
    * - ``order``
      - order
@@ -125,7 +125,7 @@ Not checked
 - Stale entries after an APB reset, beyond their order. A stale entry cannot be told from a late one, because the status may lag the output by an unspecified time.
 - An APB access that is open while ``apb_presetn`` is low.
 - Exact lane and checker counts of the errors case, and LANE_EXEC_CYCLES beyond the cycles since reset outside ``exec_queue``.
-- The bound of ``exec_queue`` with long matches of 90 bytes or more. Their records overflow into the record queue in the literal buffer, which then gives fewer than one record every two cycles until the decoder has finished (about 0.4 a cycle over the unit). The case ``exec_queue_long`` (96 to 112 bytes) fails the bound on lane 0 with 2,188 cycles against 1,998 (``make exec-queue-long``, simulator seed 1), so ``exec_queue`` keeps its long matches to 80 to 86 bytes. The miss is open as ``exec_queue_long``, and that run stays out of the sign-off bench, whose runs must all pass for mutation testing.
+- The bound of ``exec_queue`` with long matches of 90 bytes or more. Their records overflow into the record queue in the literal buffer, which then gives fewer than one record every two cycles until the decoder has finished (about 0.4 a cycle over the unit). The case ``exec_queue_long`` (96 to 112 bytes) failed the bound on lane 0 with 2,188 cycles against 1,998 until the sequences decoder let a record read go ahead of a record write (commit add1073). It now passes at 0.986 of the bound (1,963 cycles, simulator seed 1). ``exec_queue`` keeps its long matches to 80 to 86 bytes, and ``exec_queue_long`` stays out of the sign-off bench.
 - The rate of a long frame of 1 KiB blocks (B1), for which there is no case yet.
 - CTRL bits other than IRQ_EN, and writes to read-only registers.
 - Unknown values, because Verilator simulates two states. The four-state reset simulation covers them after reset.
@@ -176,104 +176,206 @@ Before the RTL was written, every run passed against a replay model of ``zdec`` 
      - output stops in mid-case
      - no progress for 50000 cycles
 
-The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy, and ``exec_queue`` failed on every lane.
+The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy. Before commit add1073 ``exec_queue`` failed on every lane. Since then the sequences decoder drains its record queue first, the copy costs about half as many cycles, and ``exec_queue`` passes on it.
 
 .. list-table::
    :header-rows: 1
 
    * - LANE_EXEC_CYCLES of the six lanes
      - RTL as built
-     - one command fewer
+     - one command fewer, before add1073
+     - one command fewer, add1073
    * - measured
      - 1,854 to 1,906
      - 2,333 to 2,399
+     - 2,087 to 2,147
    * - bound
+     - 2,126 to 2,187
      - 2,126 to 2,187
      - 2,126 to 2,187
    * - highest share of the bound
      - 0.872
      - 1.098
+     - 0.982
 
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw at the top (run mut16 on commit b81f533) caught 26
-of 30 mutants and 18 of 20 in control logic. The six survivors below stay
-as known weaknesses of the bench. Sign-off did not try them for
-differences that no output uses, since the design is too large for that
-search; the reasons given are read from the RTL, and no run showed that
-they change nothing.
+Sign-off draws its mutants from the text of each expression, so the draws
+change only where that text changes. The figures below are those of the
+sign-off runs ``mut_top_1`` and ``mut_lane_1`` on commit add1073 with the
+errors case of this section, compared with the clean-clone runs
+``ci_zdec`` and ``ci_zdec_lane`` of commit e41780f.
 
 .. list-table::
    :header-rows: 1
 
+   * - Draw
+     - e41780f
+     - add1073
+   * - top, all (bar 26 of 30)
+     - 26 caught
+     - 25 caught, the check fails
+   * - top, control (bar 14 of 20)
+     - 18 caught
+     - 18 caught
+   * - lane, all (bar 26 of 30)
+     - 26 caught, 1 proved equivalent
+     - 26 caught, 1 proved equivalent
+   * - lane, control (bar 14 of 20)
+     - 16 caught, 1 proved equivalent
+     - 16 caught, 1 proved equivalent
+
+The new survivor at the top is ``zdec_exec.sv:226`` in lane 5, the count of
+commands in flight that always includes front end stage B. It is the copy
+described under Checks of the bench, which ``exec_queue`` no longer catches
+since commit add1073. The lane keeps its eight survivors and the top its
+other six.
+
+No survivor is caught yet. For thirteen of them we read in the RTL why no
+input that the interface allows can change an output, and the other two
+cost only cycles. These are readings, not proofs. Sign-off did not try the
+top's survivors for equivalence, because the design is too large, and its
+proofs of the lane's survivors ran out of time. The mutated arm of three of
+them (``zdec_lane.sv:883`` and ``zdec_fse_builder.sv:303`` of the lane, and
+``zdec_lane_port_buffer.sv:38`` of the top) was read from sign-off's mutated
+netlist.
+
+We also applied every survivor by hand to a copy of its RTL file and ran the
+twelve runs on it (``exec_queue`` alone for the new survivor), and every run
+passed. Each copy changes every instance of the module, which is more than
+the mutant does, except the adder, which was changed only in the loop
+multiplier's tree.
+
+.. list-table:: Survivors at the top
+   :header-rows: 1
+   :widths: 30 70
+
    * - Mutant
-     - Why no run sees it
-     - What could reach it
-   * - ``zdec_lane_arbiter.sv:44``, bit 26 of the constant that
-       ``bank_wdata`` takes when no port is granted inverted
-     - the changed value reaches a bank only in a cycle in which no port
-       writes it, and a bank writes only under its own enable
-     - a check of the write data on every bank, written or not, which
-       the bench does not make
-   * - ``zdec_fse_builder.sv:391``, bit 3 of ``state`` stuck at 0 after
-       ``position <= position_next``
-     - the assignment runs only in the states S_NEXT and S_READ, whose
-       codes have bit 3 clear
-     - none from the ports; an assertion on the state encoding
-   * - ``zdec_lane_port_buffer.sv:29``, reset of ``skid_valid`` removed
-     - the skid entry empties within two cycles of reset and every reset
-       lasts four
-     - a reset shorter than the synchronizers allow, which the
-       specification rules out
-   * - ``zdec_xxh_csa.sv:13``, bit 0 of ``b & c`` inverted
-     - in this instance of the adder both inputs of that bit are tied to
-       0 by the constant multiplier
-     - none; the term is constant in this use
-   * - ``zdec_ring_sender.sv:247`` (control), ``snoop_data`` loaded every
-       cycle
+     - Why no output can differ, or why it is open
+   * - ``zdec_lane_arbiter.sv:44``, bit 26 of the value that
+       ``bank_wdata`` of lane 4's literal buffer takes when no client is
+       granted the bank, inverted
+     - The value reaches ``bank_wdata`` only when no client holds the bank,
+       and ``bank_ce`` is then 0 (lines 35 to 50). The macro model writes and
+       reads only with ``ce_in`` high, and ``bank_wdata`` drives nothing but
+       the macro.
+   * - ``zdec_fse_builder.sv:391``, bit 3 of the next ``state`` of lane 1's
+       offset builder stuck at 0 in S_NEXT
+     - The value is used only in S_NEXT, where it is S_NEXT (6) or S_READ
+       (7). Neither code has bit 3 set (lines 32 to 43).
+   * - ``zdec_lane_port_buffer.sv:29``, ``skid_valid`` of lane 4's block
+       buffer left out of the reset
+     - ``out_valid`` and ``in_ready`` are 0 from the first edge in reset, so
+       the running branch clears ``skid_valid`` at the second edge (lines 29
+       to 44). The lane's reset is the synchronized core reset registered once
+       more (``zdec_lane.sv:62``), and the interface holds it for at least
+       four cycles (*Interface of zdec*, Resets).
+   * - ``zdec_xxh_csa.sv:13``, bit 0 of a constant input of ``b & c``
+       inverted in level 2b of the loop multiplier's tree
+     - Inputs b and c of this adder are the sum and carry of the fourth group
+       of partial products (``zdec_xxh_csa8.sv:15``). PRIME64_1 has 22
+       digits, so that group holds digit 63 (``x << 63``), five zero rows and
+       the constant 12, all with bit 0 at 0, and every carry has bit 0 at 0.
+       Inverting either zero bit leaves ``b & c`` at 0.
+   * - ``zdec_ring_sender.sv:247`` (control), ``snoop_data`` of lane 1
+       loaded in every cycle
      - ``snoop_data`` is read only in the cycle after ``snoop_hit``
-       (``snoop_take``), and then holds the executor's write data of the
-       hit cycle both in the design and in the mutant (read from the RTL)
-     - none: no output can differ
-   * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` low while
-       the head waits
-     - the skid entry goes unused, which only costs cycles; no run hung
-       and the ring's rate is not bounded by a run
-     - a bound on the ring's beats a cycle under back-pressure
+       (``snoop_take``, lines 239 to 247 and 284 to 286). It then holds the
+       executor's write data of the hit cycle in the design and in the mutant.
+   * - ``zdec_exec.sv:226``, ``b_valid`` stuck at 1 in lane 5's
+       ``commands_in_flight``
+     - Open. The command queue holds one command fewer, which costs only
+       cycles. In ``exec_queue`` lane 5 then takes 2,147 cycles against a
+       bound of 2,187, where the design takes 1,906. Cases with long matches
+       of 64 to 112 bytes and 12 to 45 short sequences between them left the
+       mutant at 0.87 to 0.995 of the bound. The bound adds 399 cycles a
+       unit to the phase 4 model, and by our reading the model itself loses
+       at most 2 cycles for each long match with one command fewer. Only a
+       smaller allowance would catch it, and the specification gives none.
+   * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` of lane 0's
+       ring input buffer low whenever the head waits
+     - Open. The beats and their order do not change, and a beat that finds
+       ``in_ready`` low waits in the sender's buffer, so the mutant costs only
+       cycles. With all port buffers of every lane changed this way the
+       workload took 169,807 cycles instead of 169,629, and ``long_frame``
+       the same 153,634. Neither *Interface of zdec* nor the design plan
+       bounds the ring's rate, so the bench has no bound to check.
 
-The lane's own draw passes its bar, and in the lane's whole run of
-2026-12-23 (``make signoff`` in a clean clone of commit f83693d) eight
-mutants survived. They are listed here as weaknesses of the bench; none
-has a better test yet, and they were not analysed one by one.
-
-.. list-table::
+.. list-table:: Survivors of the lane
    :header-rows: 1
+   :widths: 30 70
 
    * - Mutant
-     - Draw
-   * - ``zdec_huf_fse_weights.sv:278``, ``rst_n`` stuck at 1 in the reset of
-       the weight decoder, in the logic of ``norm``
-     - all
-   * - ``zdec_lit_decoder.sv:809``, bit 7 of ``a_next_base`` stuck at 1 in
-       the reset branch
-     - all
-   * - ``zdec_lane.sv:883``, the case match for ``UNIT_RAW`` stuck at 1, in
-       the logic of the ring sender's ``size_known``
-     - all
-   * - ``zdec_lane_output.sv:109``, ``!hist_req`` stuck at 1, in the logic
-       of the output buffer's ``in_valid`` (the error beat no longer waits
-       for the history request)
-     - all
-   * - ``zdec_fse_builder.sv:303``, the case match for ``if (start)`` stuck
-       at 1, in the logic of the offset builder's ``symbol``
-     - control
-   * - ``zdec_lit_decoder.sv:1283``, ``finished`` stuck at 0 in the FINISH
-       state
-     - control
-   * - ``zdec_lane.sv:464``, ``!reset_n`` stuck at 0 in
-       ``!reset_n || unit_clear``, in the logic of ``exec_start``
-     - control
-   * - ``zdec_fse_builder.sv:306``, ``mode == 2'd1`` stuck at 0, in the
-       logic of the match-length builder's ``step``
-     - control
+     - Why no output can differ, or why it is open
+   * - ``zdec_huf_fse_weights.sv:278``, ``norm`` updated during reset as if
+       the decoder were running
+     - ``norm`` is read only in CHECK, LOW_SYMBOLS and SPREAD (lines 386 to
+       418). These follow a start in IDLE, which clears all 13 counts (line
+       309), so a value written during reset is cleared before it is read.
+   * - ``zdec_lit_decoder.sv:809``, bit 7 of ``a_next_base`` set during reset
+     - Engine A samples ``next_out_base`` only at its start
+       (``zdec_huf_stream.sv:188`` to 210) and uses it only when
+       ``next_valid`` was set. Every start of engine A follows STREAM_SETUP
+       of the same unit, which either writes ``a_next_base`` with ``a_next``
+       set (line 1134) or clears ``a_next`` (line 1111).
+   * - ``zdec_lane.sv:883``, the match for ``UNIT_RAW`` stuck at 1 in the
+       ring sender's ``size_known``
+     - In the mutated netlist this gives ``size_known`` 1 for every kind but
+       compressed, which raw and RLE units have anyway. ``size_known`` is read
+       only through ``go_early`` in TAIL_START (``zdec_ring_sender.sv:161``
+       and 467 to 471). Pass-through and abort units go from IDLE straight to
+       FINISHED (line 365), and the parser sends no other kinds
+       (``zdec_parser.sv:343``, 366 and 564 to 566).
+   * - ``zdec_lane_output.sv:109``, ``!hist_req`` stuck at 1, so the error
+       beat waits only for ``in_flight`` to reach 0
+     - A read sets ``hist_req`` and adds one to ``in_flight`` at the same
+       edge. ``in_flight`` falls only with the read's data, one cycle after
+       the grant that clears ``hist_req`` (lines 55 to 67). ``hist_req`` high
+       therefore implies ``in_flight`` above 0, and ``in_flight == 0`` alone
+       is the same condition.
+   * - ``zdec_fse_builder.sv:303`` (control), the match for S_IDLE stuck at 1
+       in the offset builder's ``symbol``
+     - In the mutated netlist the S_IDLE arm (``symbol`` to 0 on ``start``)
+       replaces the hold of ``symbol`` in the states that do not assign it.
+       The sequences decoder raises a builder's ``start`` only with its
+       ``build_active`` bit clear (``zdec_seq_decoder.sv:349``). That bit is
+       set from the cycle after the start until the cycle after ``done`` or
+       the abort (line 427), so ``start`` comes only while the builder is in
+       S_IDLE.
+   * - ``zdec_lit_decoder.sv:1283`` (control), ``finished`` not set in FINISH
+     - ``finished`` is used only in ``huf_state_ready`` (line 1338), as
+       ``failed && finished``. A literals section that fails before its table
+       is held then never shows the state as ready. The ring sender, waiting
+       in HUFFMAN_WAIT, sends the kill without the empty Huffman head in front
+       of it (``zdec_ring_sender.sv:380`` to 385). The next lane takes the
+       kill in place of the rest of the handoff either way, and its unit ends
+       with an error in a frame that is already corrupt.
+   * - ``zdec_lane.sv:464`` (control), ``exec_start`` cleared by
+       ``unit_clear`` alone
+     - The mutant can raise ``exec_start`` at the first reset edge, while
+       ``unit_clear`` is still low, and ``unit_clear`` (set by that edge, line
+       438) clears it at the second. The executor is in reset in that cycle,
+       and the registers that its start loads without a reset
+       (``zdec_exec.sv:287`` to 293) are loaded again at the unit's own start
+       before they are used. The reset lasts at least four cycles.
+   * - ``zdec_fse_builder.sv:306`` (control), ``mode == 2'd1`` stuck at 0 in
+       the match-length builder's ``step``
+     - ``step`` is read only through ``position_next`` in S_NEXT and S_WRITE
+       (lines 249, 391 and 399). An RLE table goes from S_RLE back to S_IDLE
+       without them, and every start in mode 0 or 2 loads ``step`` again
+       (lines 318 and 325).
+
+No run had a literals section fail before the two frames with broken
+Huffman trees were added to the errors case, and these frames now reach
+``zdec_lit_decoder.sv:1283``. With the mutant, the senders of lanes 5 and 3
+dropped the empty Huffman head in front of their kill, and the errors run
+still passed. This shows the reading above on one case, but does not prove
+it.
+
+The errors case gives 38 lane units in the design against 37 in the model
+(7, 7, 6, 6, 6, 6 against 7, 6, 6, 6, 6, 6), and the case's counts are not
+compared. The old errors case gave 31 against 30. We read the cause in
+*Sitatunga-ZDEC design plan*, section Errors and truncation: a stream cut
+inside a block sends the cut block as a unit and then an abort unit, while
+the model counts the abort unit alone. We did not trace this unit by unit.
