@@ -98,3 +98,8 @@ checker's 148,700 cycles, which would leave both figures below 7.9.
 
 Not done: no RTL was changed, no layout was run for this record, and the
 monitor was run on the RTL only.
+
+The same profile on commit add1073, after the change to the sequences
+decoder's record queue, gives 6.414 and 7.057 bytes a cycle, 147,981
+executor cycles over the long frame's 129 units (1,147 a unit) and 1,164.0
+cycles between executor starts. The limit is unchanged.
