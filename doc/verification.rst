@@ -72,7 +72,7 @@ Runs
      - R6
    * - ``exec_queue``
      - exec_queue
-     - Each lane's LANE_EXEC_CYCLES against a bound computed from ``exec_queue_seq.hex``. The bench models phase 4 as the sequences decoder giving one record every two cycles into a queue of seven commands, and the executor taking one cycle for every 8 bytes of a command (at least one). The bound is that model plus 399 cycles a unit: the 383 cycles from the decoder's start to its first record with predefined tables (measured in simulation of the frozen RTL, not given by the specification), and the 16 cycles a block spends in the executor's start, flush and front end. The run prints every lane's count and bound, and ``FIGURE exec_queue_cycles_of_bound`` with the highest ratio of the two.
+     - Each lane's LANE_EXEC_CYCLES against a bound computed from ``exec_queue_seq.hex``. The bench models phase 4 as the sequences decoder giving one record every two cycles into a queue of seven commands, and the executor taking one cycle for every 8 bytes of a command (at least one). The bound is that model plus 399 cycles a unit: the 383 cycles from the decoder's start to its first record with predefined tables (measured in simulation of the frozen RTL, not given by the specification), and the 16 cycles a block spends in the executor's start, flush and front end. Every lane's cycles beyond the model, divided by its units, must also lie within 40 cycles of the lowest lane's. The six lanes are one design and each runs a unit of the same structure, so they must agree. On the RTL they differ by 9 cycles a unit in ``exec_queue`` and in ``exec_queue_long``, and an executor whose queue holds one command fewer adds about 240 cycles a unit in ``exec_queue``. The run prints every lane's count, bound and excess, ``FIGURE exec_queue_cycles_of_bound`` with the highest ratio of count to bound, and ``FIGURE exec_queue_excess_spread`` with the difference between the highest and lowest excess.
      - the executor's command queue
    * - ``reset_core``
      - a, then b
@@ -125,6 +125,7 @@ Not checked
 - Stale entries after an APB reset, beyond their order. A stale entry cannot be told from a late one, because the status may lag the output by an unspecified time.
 - An APB access that is open while ``apb_presetn`` is low.
 - Exact lane and checker counts of the errors case, and LANE_EXEC_CYCLES beyond the cycles since reset outside ``exec_queue``.
+- A loss of executor rate that every lane shares. The lanes are compared with each other, and with one command fewer in every lane ``exec_queue`` passes at 0.982 of the bound.
 - The bound of ``exec_queue`` with long matches of 90 bytes or more. Their records overflow into the record queue in the literal buffer, which then gives fewer than one record every two cycles until the decoder has finished (about 0.4 a cycle over the unit). The case ``exec_queue_long`` (96 to 112 bytes) failed the bound on lane 0 with 2,188 cycles against 1,998 until the sequences decoder let a record read go ahead of a record write (commit add1073). It now passes at 0.986 of the bound (1,963 cycles, simulator seed 1). ``exec_queue`` keeps its long matches to 80 to 86 bytes, and ``exec_queue_long`` stays out of the sign-off bench.
 - The rate of a long frame of 1 KiB blocks (B1), for which there is no case yet.
 - CTRL bits other than IRQ_EN, and writes to read-only registers.
@@ -176,7 +177,18 @@ Before the RTL was written, every run passed against a replay model of ``zdec`` 
      - output stops in mid-case
      - no progress for 50000 cycles
 
-The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy. Before commit add1073 ``exec_queue`` failed on every lane. Since then the sequences decoder drains its record queue first, the copy costs about half as many cycles, and ``exec_queue`` passes on it.
+The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy. Before commit add1073 ``exec_queue`` failed its bound on every lane. Since then the sequences decoder drains its record queue first, the copy costs about half as many cycles, and it stays under the bound.
+
+Sign-off's mutant changes lane 5 alone. With the copy in lane 5 only, that lane runs 359 cycles beyond the model and the others 119 to 127, so ``exec_queue`` fails on the agreement between lanes:
+
+.. code-block:: text
+
+   lane 5: 1 units, LANE_EXEC_CYCLES 2147, bound 2187 (model 1788), excess 359.0 a unit
+   FIGURE exec_queue_cycles_of_bound 0.982
+   FIGURE exec_queue_excess_spread 240.0
+   BENCH FAIL lane 5 is 359.0 cycles a unit beyond the model, over 40.0 above the lowest lane (119.0) (clk cycle 10496, 12343300 ps)
+
+With the copy in every lane the lanes agree (358 to 361 cycles a unit), and the run passes. In ``exec_queue_long`` the copy in lane 5 adds only 26 cycles, because the record queue in the literal buffer sets the pace there, and that run passes with a spread of 28.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +197,14 @@ The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`
      - RTL as built
      - one command fewer, before add1073
      - one command fewer, add1073
+     - one command fewer in lane 5, add1073
    * - measured
      - 1,854 to 1,906
      - 2,333 to 2,399
      - 2,087 to 2,147
+     - 1,854 to 2,147
    * - bound
+     - 2,126 to 2,187
      - 2,126 to 2,187
      - 2,126 to 2,187
      - 2,126 to 2,187
@@ -197,6 +212,17 @@ The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`
      - 0.872
      - 1.098
      - 0.982
+     - 0.982
+   * - cycles beyond the model
+     - 118 to 127
+     - 608 on lane 0, where the run ends
+     - 358 to 361
+     - 119 to 127, and 359 on lane 5
+   * - result
+     - passes
+     - fails the bound
+     - passes
+     - fails the agreement
 
 Surviving mutants
 -----------------
@@ -205,7 +231,9 @@ Sign-off draws its mutants from the text of each expression, so the draws
 change only where that text changes. The figures below are those of the
 sign-off runs ``mut_top_1`` and ``mut_lane_1`` on commit add1073 with the
 errors case of this section, compared with the clean-clone runs
-``ci_zdec`` and ``ci_zdec_lane`` of commit e41780f.
+``ci_zdec`` and ``ci_zdec_lane`` of commit e41780f. The last column is the
+top's run ``agree_top`` with the agreement check of ``exec_queue``, on the
+same RTL and the same draw.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +241,33 @@ errors case of this section, compared with the clean-clone runs
    * - Draw
      - e41780f
      - add1073
+     - agreement check
    * - top, all (bar 26 of 30)
      - 26 caught
      - 25 caught, the check fails
+     - 26 caught
    * - top, control (bar 14 of 20)
+     - 18 caught
      - 18 caught
      - 18 caught
    * - lane, all (bar 26 of 30)
      - 26 caught, 1 proved equivalent
      - 26 caught, 1 proved equivalent
+     - no ``exec_queue`` run
    * - lane, control (bar 14 of 20)
      - 16 caught, 1 proved equivalent
      - 16 caught, 1 proved equivalent
+     - no ``exec_queue`` run
 
-The new survivor at the top is ``zdec_exec.sv:226`` in lane 5, the count of
-commands in flight that always includes front end stage B. It is the copy
-described under Checks of the bench, which ``exec_queue`` no longer catches
-since commit add1073. The lane keeps its eight survivors and the top its
-other six.
+The survivor that add1073 left at the top was ``zdec_exec.sv:226`` in lane
+5, the count of commands in flight that always includes front end stage B.
+It is the copy described under Checks of the bench, and ``exec_queue`` now
+catches it by comparing the lanes' cycles beyond the model. The lane keeps
+its eight survivors and the top its other six.
 
-No survivor is caught yet. For thirteen of them we read in the RTL why no
-input that the interface allows can change an output, and the other two
-cost only cycles. These are readings, not proofs. Sign-off did not try the
+For thirteen of the fourteen survivors we read in the RTL why no input
+that the interface allows can change an output, and the other one costs
+only cycles. These are readings, not proofs. Sign-off did not try the
 top's survivors for equivalence, because the design is too large, and its
 proofs of the lane's survivors ran out of time. The mutated arm of three of
 them (``zdec_lane.sv:883`` and ``zdec_fse_builder.sv:303`` of the lane, and
@@ -242,10 +275,9 @@ them (``zdec_lane.sv:883`` and ``zdec_fse_builder.sv:303`` of the lane, and
 netlist.
 
 We also applied every survivor by hand to a copy of its RTL file and ran the
-twelve runs on it (``exec_queue`` alone for the new survivor), and every run
-passed. Each copy changes every instance of the module, which is more than
-the mutant does, except the adder, which was changed only in the loop
-multiplier's tree.
+twelve runs on it, and every run passed. Each copy changes every instance
+of the module, which is more than the mutant does, except the adder,
+which was changed only in the loop multiplier's tree.
 
 .. list-table:: Survivors at the top
    :header-rows: 1
@@ -283,16 +315,6 @@ multiplier's tree.
      - ``snoop_data`` is read only in the cycle after ``snoop_hit``
        (``snoop_take``, lines 239 to 247 and 284 to 286). It then holds the
        executor's write data of the hit cycle in the design and in the mutant.
-   * - ``zdec_exec.sv:226``, ``b_valid`` stuck at 1 in lane 5's
-       ``commands_in_flight``
-     - Open. The command queue holds one command fewer, which costs only
-       cycles. In ``exec_queue`` lane 5 then takes 2,147 cycles against a
-       bound of 2,187, where the design takes 1,906. Cases with long matches
-       of 64 to 112 bytes and 12 to 45 short sequences between them left the
-       mutant at 0.87 to 0.995 of the bound. The bound adds 399 cycles a
-       unit to the phase 4 model, and by our reading the model itself loses
-       at most 2 cycles for each long match with one command fewer. Only a
-       smaller allowance would catch it, and the specification gives none.
    * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` of lane 0's
        ring input buffer low whenever the head waits
      - Open. The beats and their order do not change, and a beat that finds

@@ -808,6 +808,11 @@ module zdec_tb;
   localparam int QUEUE_COMMANDS = 7;          // decoded sequences queued ahead of the one executed
   localparam longint ALLOWANCE_CYCLES = 383 + 16;
 
+  // The lanes are one design and run units of like structure, so their cycles beyond the model must agree. They
+  // differ by 9 cycles a unit in exec_queue and exec_queue_long, and an executor whose queue holds one command fewer
+  // adds about 240 cycles a unit in exec_queue.
+  localparam real EXCESS_TOLERANCE_CYCLES = 40.0;   // cycles a unit above the lowest lane
+
   function automatic longint command_cycles(longint bytes);
     return bytes > 8 ? (bytes + 7) / 8 : 1;
   endfunction
@@ -838,8 +843,12 @@ module zdec_tb;
     longint bound [LANES] = '{default: 0};
     longint model [LANES] = '{default: 0};
     int units [LANES] = '{default: 0};
+    real excess [LANES] = '{default: 0.0};
     int line_index;
     real highest;
+    real lowest_excess;
+    real highest_excess;
+    bit any;
     logic [63:0] line;
 
     require_file(case_file(name, "seq"));
@@ -866,14 +875,23 @@ module zdec_tb;
     end
 
     highest = 0.0;
+    lowest_excess = 0.0;
+    highest_excess = 0.0;
+    any = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       if (units[n] != lane_units[n])
         fail($sformatf("%s lists %0d units of lane %0d, LANE_UNITS is %0d", case_file(name, "seq"), units[n], n,
                        lane_units[n]));
       if (units[n] == 0)
         continue;
-      $display("lane %0d: %0d units, LANE_EXEC_CYCLES %0d, bound %0d (model %0d)", n, units[n], lane_exec_cycles[n],
-               bound[n], model[n]);
+      excess[n] = real'(lane_exec_cycles[n] - model[n]) / real'(units[n]);
+      if (!any || excess[n] < lowest_excess)
+        lowest_excess = excess[n];
+      if (!any || excess[n] > highest_excess)
+        highest_excess = excess[n];
+      any = 1'b1;
+      $display("lane %0d: %0d units, LANE_EXEC_CYCLES %0d, bound %0d (model %0d), excess %0.1f a unit", n, units[n],
+               lane_exec_cycles[n], bound[n], model[n], excess[n]);
       if (real'(lane_exec_cycles[n]) / real'(bound[n]) > highest)
         highest = real'(lane_exec_cycles[n]) / real'(bound[n]);
       if (lane_exec_cycles[n] > bound[n])
@@ -881,6 +899,14 @@ module zdec_tb;
                        bound[n]));
     end
     $display("FIGURE exec_queue_cycles_of_bound %0.3f", highest);
+
+    // excess agreement between lanes
+    $display("FIGURE exec_queue_excess_spread %0.1f", highest_excess - lowest_excess);
+    for (int n = 0; n < LANES; n++) begin
+      if (units[n] > 0 && excess[n] > lowest_excess + EXCESS_TOLERANCE_CYCLES)
+        fail($sformatf("lane %0d is %0.1f cycles a unit beyond the model, over %0.1f above the lowest lane (%0.1f)",
+                       n, excess[n], EXCESS_TOLERANCE_CYCLES, lowest_excess));
+    end
   endtask
 
   // RESETS
