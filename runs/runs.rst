@@ -253,6 +253,33 @@ and macros over the core, with the lanes counted as macros at the top.
      - 83
      - 0
      - 79.9%
+   * - 18
+     - lane
+     - add1073
+     - GDS and views
+     - +33.0 / 0
+     - +6.3
+     - 0 (17 over the adjusted capacity)
+     - 0
+     - 54.1%
+   * - 18a
+     - top
+     - add1073
+     - GDS and views
+     - -8.6 / -11.8
+     - +13.2
+     - not kept
+     - 0
+     - 79.9%
+   * - 18
+     - top
+     - 4caf952
+     - GDS and views
+     - +10.4 / 0
+     - +14.1
+     - 0 (178 over the adjusted capacity)
+     - 0
+     - 79.8%
 
 Sign-off runs
 -------------
