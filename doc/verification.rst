@@ -231,9 +231,10 @@ Sign-off draws its mutants from the text of each expression, so the draws
 change only where that text changes. The figures below are those of the
 sign-off runs ``mut_top_1`` and ``mut_lane_1`` on commit add1073 with the
 errors case of this section, compared with the clean-clone runs
-``ci_zdec`` and ``ci_zdec_lane`` of commit e41780f. The last column is the
-top's run ``agree_top`` with the agreement check of ``exec_queue``, on the
-same RTL and the same draw.
+``ci_zdec`` and ``ci_zdec_lane`` of commit e41780f. The last column is that of
+the runs ``agree_top`` and ``agree_lane`` with the agreement check of
+``exec_queue``, on the same RTL and the same draws. The lane's runs do not
+include ``exec_queue``, and its verdicts did not change.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +254,11 @@ same RTL and the same draw.
    * - lane, all (bar 26 of 30)
      - 26 caught, 1 proved equivalent
      - 26 caught, 1 proved equivalent
-     - no ``exec_queue`` run
+     - 26 caught, 1 proved equivalent
    * - lane, control (bar 14 of 20)
      - 16 caught, 1 proved equivalent
      - 16 caught, 1 proved equivalent
-     - no ``exec_queue`` run
+     - 16 caught, 1 proved equivalent
 
 The survivor that add1073 left at the top was ``zdec_exec.sv:226`` in lane
 5, the count of commands in flight that always includes front end stage B.
