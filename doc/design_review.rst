@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models, B1 one from the throughput budget, and L1 to L3 those of the top's layout and sign-off runs. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models, B1 one from the throughput budget, and L1 to L5 those of the layout, sign-off and bench runs. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,15 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - high
      - Every M5-to-M8 stack is rebuilt after the grid: V5 and V6 cuts in groups of at most seven rows, each on its own M6 pad under 0.64 um and 0.072 um from the next as the M6 spacing table asks, one M7 pad 11 nm past the end cuts, and the M6 and M7 fill inside the stacks removed. The script stops on a pad over the limit and on any fill left.
      - DRC of the whole sign-off of layout run 17 (no judged marker in 660 of 3,300 windows), IR drop 1.72% VDD and 1.64% VSS in the same run.
+   * - L4
+     - Records that queue in the literal buffer while the executor copies a long match came back only between new records, because record writes had priority over record reads on the decoder's port. With matches of 96 to 112 bytes lane 0 took 2,188 executor cycles against the phase 4 bound of 1,998 (``make exec-queue-long``).
+     - medium
+     - A record read goes ahead of a record write whenever the output register has room, and the engine waits meanwhile (commit add1073, the one RTL change after the freeze).
+     - ``make exec-queue-long`` at 0.986 of its bound, run exec_queue at 0.872, the decoder's unit testbench, and the whole sign-off of both levels on layout run 18.
+   * - L5
+     - After the lane was laid out again (run 18), the placer left the top's reset bypass mux in the south strip, off the way from the west pin to the north lanes' reset copies, and rst_n missed its one-period bound by 8.6 ps at SS.
+     - medium
+     - The top's global placement puts the mux at the free spot nearest to the farthest copy in pin-to-mux-to-copy length.
+     - Router's last report of layout run 18 (setup +10.4 ps, reset paths +43.5 ps or more) and the slack check of the top's whole sign-off on it.
 
 Findings seen but not worked through, left to the designers: the finalizer's rate on many tiny frames, bank conflicts between literal copy and bitstream refill, balancing the top's clock tree to the lanes' internal latency, and routing demand in the south strip.
