@@ -353,3 +353,21 @@ counts judged markers in the windows drawn.
      - whole
      - SIGNOFF OPEN, 28 passed, goals open
      - ``signoff/top_81a3c35.txt``
+   * - clean 47520f7, lane
+     - lane, run 18
+     - 47520f7 (clean clone, ``make signoff``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/lane_clean_47520f7.txt``
+   * - top3
+     - top, run 18
+     - 9daa5b0 (clean clone)
+     - whole
+     - 27 passed, mutants failed (25 of 30), goals open
+     - figures in ``13_record_queue.rst``
+   * - clean 47520f7, top
+     - top, run 18
+     - 47520f7 (clean clone, ``make signoff``)
+     - whole
+     - SIGNOFF OPEN, 28 passed, goals open
+     - ``signoff/top_clean_47520f7.txt``
