@@ -1,7 +1,9 @@
 source flow/top/setup.tcl
 source flow/common/setup.tcl
 load_stage $build/4_global_place.odb $func_sdc
-unset_case_analysis [get_ports scan_en]
+# The scan enable is held at 0, as in functional mode at sign-off. Left
+# free, it was timed against its functional port budget, and repair chased
+# it into the counter snapshot's scan pins, which switch only in shift mode.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # TIMING REPAIR
