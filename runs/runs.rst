@@ -280,6 +280,15 @@ and macros over the core, with the lanes counted as macros at the top.
      - 0 (178 over the adjusted capacity)
      - 0
      - 79.8%
+   * - 19
+     - top
+     - f893b0b
+     - GDS and views
+     - +26.0 / 0
+     - +13.3
+     - 0 (131 over the adjusted capacity)
+     - 0
+     - 79.8%
 
 Sign-off runs
 -------------
