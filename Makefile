@@ -6,14 +6,15 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include formal/model.mk
+include formal/survivors.mk
 
 SIGNOFF := signoff
 JOBS ?= 4
 
-.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long rate-profile
+.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long rate-profile output-probe
 
 # CI
-ci: test-model bench-signoff ci-flow early-signoff
+ci: test-model bench-signoff prove-survivors prove-survivors-bad ci-flow early-signoff
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -35,6 +36,24 @@ exec-queue-long: $(SIM_MODELS)
 	grep -E 'LANE_EXEC_CYCLES|FIGURE|BENCH' $(EXEC_LONG)/simulation.log
 	test "$$(grep -c '^BENCH PASS' $(EXEC_LONG)/simulation.log)" = 1
 	! grep -q 'BENCH FAIL' $(EXEC_LONG)/simulation.log
+
+# The output port's history reads against the clear of its unit, in every
+# run of the testbench. A read still open at the clear would wrap the port's
+# count of reads in flight. Outside CI, since it repeats the sign-off runs.
+OUTPUT_PROBE := build/output_probe
+OUTPUT_PROBE_RUNS := workload long_frame formats passthrough errors order oversized reset_core reset_apb \
+	backpressure registers exec_queue exec_queue_long
+output-probe: $(SIM_MODELS)
+	@mkdir -p $(OUTPUT_PROBE)
+	printf '%s\n' $(SIM_MODELS) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(RTL) \
+		tb/zdec_tb_stream_check.sv tb/zdec_tb.sv tb/profile/output_probe.sv > $(OUTPUT_PROBE)/files.f
+	for run in $(OUTPUT_PROBE_RUNS); do \
+		$(call simulate,$(OUTPUT_PROBE)/files.f,zdec_tb,1) +test=$$run > $(OUTPUT_PROBE)/$$run.log 2>&1; \
+		test "$$(grep -c '^BENCH PASS' $(OUTPUT_PROBE)/$$run.log)" = 1 || exit 1; \
+		test "$$(grep -c '^PROBE .*grants_at_clear 0 reads_open_at_clear 0 count_wraps 0 reads_after_end 0$$' \
+			$(OUTPUT_PROBE)/$$run.log)" = 6 || { grep '^PROBE' $(OUTPUT_PROBE)/$$run.log; exit 1; }; \
+		echo "$$run: six output ports, no read open at a clear"; \
+	done
 
 # Where the executor's cycles go in the sustained workload and the long
 # frame. The figures are a profile, not a check, so it stays out of CI.

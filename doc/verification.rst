@@ -268,9 +268,12 @@ its eight survivors and the top its other six.
 
 For thirteen of the fourteen survivors we read in the RTL why no input
 that the interface allows can change an output, and the other one costs
-only cycles. These are readings, not proofs. Sign-off did not try the
-top's survivors for equivalence, because the design is too large, and its
-proofs of the lane's survivors ran out of time. The mutated arm of three of
+only cycles. Sign-off did not try the top's survivors for equivalence,
+because the design is too large, and its proofs of the lane's survivors ran
+out of time. The readings are not proofs, but most of them rest on an
+invariant that one unit or a small group of units holds, and we have
+proved these invariants (see Proofs of the readings). The last column of
+the tables gives the status of each survivor. The mutated arm of three of
 them (``zdec_lane.sv:883`` and ``zdec_fse_builder.sv:303`` of the lane, and
 ``zdec_lane_port_buffer.sv:38`` of the top) was read from sign-off's mutated
 netlist.
@@ -282,10 +285,11 @@ which was changed only in the loop multiplier's tree.
 
 .. list-table:: Survivors at the top
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 50 25
 
    * - Mutant
      - Why no output can differ, or why it is open
+     - Invariant
    * - ``zdec_lane_arbiter.sv:44``, bit 26 of the value that
        ``bank_wdata`` of lane 4's literal buffer takes when no client is
        granted the bank, inverted
@@ -293,10 +297,13 @@ which was changed only in the loop multiplier's tree.
        and ``bank_ce`` is then 0 (lines 35 to 50). The macro model writes and
        reads only with ``ce_in`` high, and ``bank_wdata`` drives nothing but
        the macro.
+     - Proved by ``arbiter_bank_enable``, and ``ram_hold`` for the macro
+       model. That ``bank_wdata`` drives only the macro is read.
    * - ``zdec_fse_builder.sv:391``, bit 3 of the next ``state`` of lane 1's
        offset builder stuck at 0 in S_NEXT
      - The value is used only in S_NEXT, where it is S_NEXT (6) or S_READ
        (7). Neither code has bit 3 set (lines 32 to 43).
+     - Proved by ``fse_builder_next_state``.
    * - ``zdec_lane_port_buffer.sv:29``, ``skid_valid`` of lane 4's block
        buffer left out of the reset
      - ``out_valid`` and ``in_ready`` are 0 from the first edge in reset, so
@@ -304,6 +311,8 @@ which was changed only in the loop multiplier's tree.
        to 44). The lane's reset is the synchronized core reset registered once
        more (``zdec_lane.sv:62``), and the interface holds it for at least
        four cycles (*Interface of zdec*, Resets).
+     - Proved under assumption 1 by ``port_buffer_reset`` and
+       ``reset_delay``.
    * - ``zdec_xxh_csa.sv:13``, bit 0 of a constant input of ``b & c``
        inverted in level 2b of the loop multiplier's tree
      - Inputs b and c of this adder are the sum and carry of the fourth group
@@ -311,37 +320,46 @@ which was changed only in the loop multiplier's tree.
        digits, so that group holds digit 63 (``x << 63``), five zero rows and
        the constant 12, all with bit 0 at 0, and every carry has bit 0 at 0.
        Inverting either zero bit leaves ``b & c`` at 0.
+     - Proved from the first clock edge on by ``xxh_loop_tree``. Stage A has
+       no reset, so before that edge the design holds any value as well.
    * - ``zdec_ring_sender.sv:247`` (control), ``snoop_data`` of lane 1
        loaded in every cycle
      - ``snoop_data`` is read only in the cycle after ``snoop_hit``
        (``snoop_take``, lines 239 to 247 and 284 to 286). It then holds the
        executor's write data of the hit cycle in the design and in the mutant.
+     - Proved by ``ring_sender_snoop``.
    * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` of lane 0's
        ring input buffer low whenever the head waits
-     - Open. The beats and their order do not change, and a beat that finds
+     - The beats and their order do not change, and a beat that finds
        ``in_ready`` low waits in the sender's buffer, so the mutant costs only
        cycles. With all port buffers of every lane changed this way the
        workload took 169,807 cycles instead of 169,629, and ``long_frame``
        the same 153,634. Neither *Interface of zdec* nor the design plan
-       bounds the ring's rate, so the bench has no bound to check.
+       bounds the ring's rate, so the testbench has no bound to check.
+     - Caught outside sign-off by ``port_buffer_ready``, which proves the
+       two-entry rule of the design plan on the RTL and fails on this
+       change.
 
 .. list-table:: Survivors of the lane
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 50 25
 
    * - Mutant
      - Why no output can differ, or why it is open
+     - Invariant
    * - ``zdec_huf_fse_weights.sv:278``, ``norm`` updated during reset as if
        the decoder were running
      - ``norm`` is read only in CHECK, LOW_SYMBOLS and SPREAD (lines 386 to
        418). These follow a start in IDLE, which clears all 13 counts (line
        309), so a value written during reset is cleared before it is read.
+     - Proved by ``fse_weights_norm``.
    * - ``zdec_lit_decoder.sv:809``, bit 7 of ``a_next_base`` set during reset
      - Engine A samples ``next_out_base`` only at its start
        (``zdec_huf_stream.sv:188`` to 210) and uses it only when
        ``next_valid`` was set. Every start of engine A follows STREAM_SETUP
        of the same unit, which either writes ``a_next_base`` with ``a_next``
        set (line 1134) or clears ``a_next`` (line 1111).
+     - Proved by ``lit_decoder_next_base`` and ``huf_stream_next_base``.
    * - ``zdec_lane.sv:883``, the match for ``UNIT_RAW`` stuck at 1 in the
        ring sender's ``size_known``
      - In the mutated netlist this gives ``size_known`` 1 for every kind but
@@ -350,6 +368,8 @@ which was changed only in the loop multiplier's tree.
        and 467 to 471). Pass-through and abort units go from IDLE straight to
        FINISHED (line 365), and the parser sends no other kinds
        (``zdec_parser.sv:343``, 366 and 564 to 566).
+     - Proved under assumptions 2 and 3 by ``ring_sender_tail_kind``. The
+       proof does not need the parser's kinds.
    * - ``zdec_lane_output.sv:109``, ``!hist_req`` stuck at 1, so the error
        beat waits only for ``in_flight`` to reach 0
      - A read sets ``hist_req`` and adds one to ``in_flight`` at the same
@@ -357,6 +377,7 @@ which was changed only in the loop multiplier's tree.
        the grant that clears ``hist_req`` (lines 55 to 67). ``hist_req`` high
        therefore implies ``in_flight`` above 0, and ``in_flight == 0`` alone
        is the same condition.
+     - Proved with the history arbiter by ``lane_output_in_flight``.
    * - ``zdec_fse_builder.sv:303`` (control), the match for S_IDLE stuck at 1
        in the offset builder's ``symbol``
      - In the mutated netlist the S_IDLE arm (``symbol`` to 0 on ``start``)
@@ -366,6 +387,8 @@ which was changed only in the loop multiplier's tree.
        set from the cycle after the start until the cycle after ``done`` or
        the abort (line 427), so ``start`` comes only while the builder is in
        S_IDLE.
+     - Proved with the sequences decoder by
+       ``seq_decoder_build_start``.
    * - ``zdec_lit_decoder.sv:1283`` (control), ``finished`` not set in FINISH
      - ``finished`` is used only in ``huf_state_ready`` (line 1338), as
        ``failed && finished``. A literals section that fails before its table
@@ -374,6 +397,9 @@ which was changed only in the loop multiplier's tree.
        of it (``zdec_ring_sender.sv:380`` to 385). The next lane takes the
        kill in place of the rest of the handoff either way, and its unit ends
        with an error in a frame that is already corrupt.
+     - Not proved. The outcome is decided in the next lane and the merge.
+       ``receiver_kill`` shows only that the next lane takes the kill in
+       either order.
    * - ``zdec_lane.sv:464`` (control), ``exec_start`` cleared by
        ``unit_clear`` alone
      - The mutant can raise ``exec_start`` at the first reset edge, while
@@ -382,12 +408,16 @@ which was changed only in the loop multiplier's tree.
        and the registers that its start loads without a reset
        (``zdec_exec.sv:287`` to 293) are loaded again at the unit's own start
        before they are used. The reset lasts at least four cycles.
+     - The executor's part is proved by ``exec_start_reset``, and the
+       reset's length at the lane by ``reset_delay`` under assumption 1.
+       The lane's part is a reading.
    * - ``zdec_fse_builder.sv:306`` (control), ``mode == 2'd1`` stuck at 0 in
        the match-length builder's ``step``
      - ``step`` is read only through ``position_next`` in S_NEXT and S_WRITE
        (lines 249, 391 and 399). An RLE table goes from S_RLE back to S_IDLE
        without them, and every start in mode 0 or 2 loads ``step`` again
        (lines 318 and 325).
+     - Proved by ``fse_builder_step``.
 
 No run had a literals section fail before the two frames with broken
 Huffman trees were added to the errors case, and these frames now reach
@@ -402,3 +432,183 @@ compared. The old errors case gave 31 against 30. We read the cause in
 *Sitatunga-ZDEC design plan*, section Errors and truncation: a stream cut
 inside a block sends the cut block as a unit and then an abort unit, while
 the model counts the abort unit alone. We did not trace this unit by unit.
+
+Proofs of the readings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-survivors`` proves each invariant in the table below by
+k-induction with SymbiYosys (mode prove, the SMT engine with Yices) on the
+files of ``rtl/`` as they are. Each property is a checker in
+``formal/survivors/`` that is bound into its unit with ``bind``, so that it
+can read the unit's internal signals. Two proofs have a wrapper of their
+own. That of the output port connects the port to the history arbiter as
+client 8, as in the lane, and leaves the other clients free. That of the
+reset block ties ``pclk`` to ``clk``, because nothing of ``pclk`` reaches
+``core_rst_n``. The memory macros of the
+literals and sequences decoders are black boxes with free outputs, so those
+proofs hold for any table contents. Where a proof needs it, the unit starts
+in reset.
+Each proof counts cycles of its unit's own clock, so it also holds behind the
+lane's clock gates.
+
+The target prints one line with PASS or FAIL for every property. It fails
+when a proof fails, ends undecided or runs past its limit of 120 s. The 18
+proofs take about 20 s with the run held to 4 cores (two proofs at a time),
+and the longest takes 12 s.
+Several checkers also assert the helper invariants that the induction needs
+(for example that a builder out of S_IDLE has its ``build_active`` bit
+set). These are proved with the rest.
+
+``make prove-survivors-bad`` runs every proof once more on a copy in
+``build/formal/survivors/bad`` that holds the bad input of the table. Every
+one of the 18 runs ended with a counterexample to the property itself. Where
+a helper invariant would fail first, the bad copy leaves the helper out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 35 25
+
+   * - Property
+     - Unit
+     - Invariant
+     - Bad input
+   * - ``arbiter_bank_enable``
+     - ``zdec_lane_arbiter``, 4 clients
+     - ``bank_ce[b]`` is high exactly when a client is granted bank b.
+     - ``bank_ce`` set by default
+   * - ``ram_hold``
+     - ``zdec_ram_256x64`` with ``tb/models/fakeram_256x64.v``
+     - With ``ce`` low, ``rdata`` and every word of the memory hold.
+     - the model also writes on ``we_in`` alone
+   * - ``fse_builder_next_state``
+     - ``zdec_fse_builder``, offset table
+     - After an edge in S_NEXT, bit 3 of ``state`` is 0.
+     - S_NEXT goes on to S_WRITE (8)
+   * - ``fse_builder_step``
+     - ``zdec_fse_builder``, match-length table
+     - In S_NEXT and S_WRITE, ``step`` was loaded by a start in mode 0 or 2
+       after the last reset and after the last RLE start.
+     - S_RLE goes on to S_NEXT
+   * - ``port_buffer_reset``
+     - ``zdec_lane_port_buffer``, 88 bits
+     - After every reset edge ``out_valid`` and ``in_ready`` are 0 and
+       ``head_free`` is 1, so the running branch clears ``skid_valid``.
+     - ``out_valid`` left out of the reset
+   * - ``port_buffer_ready``
+     - ``zdec_lane_port_buffer``, 70 bits
+     - Counted from the ports after a reset, the buffer holds at most two
+       beats, ``out_valid`` is high while it holds one or more, and
+       ``in_ready`` is high while it holds fewer than two.
+     - ``in_ready`` cleared while the head waits, as in the mutant
+       ``zdec_lane_port_buffer.sv:38`` (found at step 4 of 8)
+   * - ``reset_delay``
+     - ``zdec_reset``, 13 copies, ``pclk`` tied to ``clk``
+     - With ``scan_mode`` low, every copy of ``core_rst_n`` equals the value
+       of ``rst_n`` three cycles before.
+     - ``core_open_next`` also takes ``rst_n`` directly
+   * - ``xxh_loop_tree``
+     - ``zdec_xxh``
+     - From the first edge on, bit 0 of inputs b and c of ``u_level_2b`` in
+       the loop multiplier is 0.
+     - the checker asks for bit 2 of b
+   * - ``ring_sender_snoop``
+     - ``zdec_ring_sender``
+     - With ``snoop_take`` high, ``snoop_hit`` was high in the cycle before,
+       and ``snoop_data`` holds the ``exec_write_data`` of that cycle.
+     - the checker compares with the previous ``snoop_data``
+   * - ``ring_sender_tail_kind``
+     - ``zdec_ring_sender``
+     - In TAIL_START, and in every state but IDLE, KILL and FINISHED,
+       ``kind`` is compressed, raw or RLE.
+     - assumption 3 dropped, and the helper for other states removed
+   * - ``block_writer_kind``
+     - ``zdec_lane_block_writer``
+     - ``kind`` holds across every edge with ``enable`` low, outside reset
+       and ``clear``.
+     - ``beat_ready`` without ``enable``
+   * - ``fse_weights_norm``
+     - ``zdec_huf_fse_weights``
+     - In CHECK, LOW_SYMBOLS and SPREAD, and in every state but IDLE, a
+       start has been taken in IDLE since the last reset.
+     - IDLE also left on ``byte_hit``
+   * - ``huf_stream_next_base``
+     - ``zdec_huf_stream``
+     - With ``has_next`` high, a start with ``next_valid`` came after the
+       last reset, and ``next_base`` holds the ``next_out_base`` of that
+       start.
+     - ``has_next`` left out of the reset
+   * - ``lit_decoder_next_base``
+     - ``zdec_lit_decoder``
+     - ``a_start`` comes only after a STREAM_SETUP since the last reset, and
+       with ``a_next`` high ``a_next_base`` has been written since that reset.
+     - ``a_start`` set by the reset
+   * - ``lane_output_in_flight``
+     - ``zdec_lane_output`` with ``zdec_lane_arbiter``, 9 clients
+     - ``hist_req`` high implies ``in_flight`` above 0.
+     - ``hist_rvalid`` taken from another client's request, and the
+       helper removed
+   * - ``seq_decoder_build_start``
+     - ``zdec_seq_decoder`` with its three builders
+     - ``build_start[t]`` is high only while builder t is in S_IDLE.
+     - ``build_start`` without ``!build_active`` (found at step 18)
+   * - ``receiver_kill``
+     - ``zdec_ring_receiver``
+     - While the receiver waits for its handoff, a RING_KILL beat is taken
+       in every state, sets ``killed`` at the next edge, and ``killed``
+       holds until ``clear``.
+     - the kill taken only with the write port free
+   * - ``exec_start_reset``
+     - ``zdec_exec``
+     - The executor leaves IDLE, and ``a_valid``, ``b_valid`` and ``done``
+       rise, only after a start taken since the last reset edge.
+     - IDLE also left on ``seq_valid``
+
+Some proofs assume what the surrounding design gives. The proofs do not
+cover these assumptions:
+
+1. ``rst_n`` is held low for at least four ``clk`` cycles, with
+   ``scan_mode`` low (*Interface of zdec*, Resets). ``reset_delay`` carries
+   this to every copy of ``core_rst_n``, which drive the lanes' ``rst_n``
+   (``zdec.sv:329`` and on), and the lane registers it once more
+   (``zdec_lane.sv:62``).
+2. The ring sender's ``kind`` holds across every edge at which the sender is
+   enabled or out of IDLE, unless ``clear`` or the reset is applied.
+   ``kind`` is the block writer's descriptor, and ``block_writer_kind``
+   proves that it holds while the writer's ``enable`` is low. That the lane
+   enables the writer only in UNIT_RECEIVE and the sender only in UNIT_WORK
+   and UNIT_CLOSE, and clears both with ``unit_clear`` at the end of the
+   unit, is read from ``zdec_lane.sv:428`` to 458, 576 and 898.
+3. With ``enable`` high, a ``kind`` of UNIT_ABORT or above comes with
+   ``unit_error`` high (``zdec_lane.sv:431``).
+
+These parts of the readings are not proved:
+
+- ``zdec_lit_decoder.sv:1283``. The mutant changes ``huf_state_ready``,
+  which is an output of the unit, and with it the messages on the ring. Its
+  effect is decided by the next lane's receiver and unit and by the merge,
+  which no proof of one unit covers, and we did not try a proof of the
+  whole lane or of the ring. ``receiver_kill`` proves only that the next lane takes the kill
+  whether or not the empty Huffman head comes first.
+- ``zdec_lane.sv:464``. That ``unit_clear`` is set at the first reset edge
+  (line 438) and that the executor's clock runs in reset (line 569) are read
+  from the lane. We did not try a proof of the whole lane, whose clock gates
+  are library cells without a model here.
+- The mutated arms of ``zdec_lane.sv:883`` and ``zdec_fse_builder.sv:303``
+  as read from sign-off's netlist, and that ``bank_wdata`` drives nothing
+  but its macro. ``ram_hold`` proves the behaviour of the macro model, not of
+  the macro.
+
+The output port's proof needed a case that the reading did not mention. A
+``clear`` in the cycle in which a read is granted lets the returning read
+take ``in_flight`` from 0 to 7, and the port then issues no read until the
+next ``clear``. A bounded run of the unit reaches this state five cycles
+after the reset. The property holds there too, because ``hist_req`` stays
+low. The lane clears the port only two or more cycles after its last beat, so
+the case needs a read issued after the last beat whose grant waits until
+the clear. ``make output-probe`` counts such reads with a monitor bound into
+every output port, over all thirteen runs of the testbench (the sign-off
+runs and ``exec_queue_long``). No port issued a read after its last beat
+or had a read open at a clear, and ``in_flight`` never wrapped. This is a
+simulation of those runs, not a proof. The probe fails on a copy of the
+port that may read one word past the unit (``formats``, 15 or 16 late reads
+in every lane), on which the testbench still passes.
