@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models, B1 one from the throughput budget, and L1 to L5 those of the layout, sign-off and bench runs. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Rows R1 to R12 are the findings of that review, C1 to C6 those of a second pass over the revised plan, M1 to M9 those of the protocol models, B1 one from the throughput budget, and L1 to L7 those of the layout, sign-off, bench runs and proofs. The plan was changed as given in the Fix column wherever a fix is given. Model checks are named as in *Protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -177,5 +177,15 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - medium
      - The top's global placement puts the mux at the free spot nearest to the farthest copy in pin-to-mux-to-copy length.
      - Router's last report of layout run 18 (setup +10.4 ps, reset paths +43.5 ps or more) and the slack check of the top's whole sign-off on it.
+   * - L6
+     - The top's detailed placement left ``scan_en`` free and so timed it against its functional port budget. Repair worked on the paths from ``scan_en`` into the counter snapshot's scan pins, which switch only in shift mode, and the stage reported -167.5 ps where the functional worst path was -62.9 ps.
+     - low
+     - The stage holds ``scan_en`` at 0, as the functional mode does at sign-off. Hold in shift mode is still repaired after the clock tree with the enable free.
+     - Stage report of layout run 19 (+36.1 ps after placement, +26.0 ps in the router's last report) and the slack check s19t (+45.6 ps).
+   * - L7
+     - The proof of the output port's read count found that a ``clear`` in the cycle in which a read is granted lets the returning read wrap ``in_flight`` from 0 to 7, after which the port issues no read until the next ``clear``. The lane clears the port two or more cycles after its last beat, so this needs a read issued after the last beat whose grant waits until the clear.
+     - low
+     - None, because no run reaches the case and the frozen RTL changes only for a failing test or report. The probe below watches for it.
+     - ``make output-probe``: no read after the last beat and none open at a clear in the thirteen testbench runs. Not proved.
 
 Findings seen but not worked through, left to the designers: the finalizer's rate on many tiny frames, bank conflicts between literal copy and bitstream refill, balancing the top's clock tree to the lanes' internal latency, and routing demand in the south strip.
