@@ -397,9 +397,11 @@ which was changed only in the loop multiplier's tree.
        of it (``zdec_ring_sender.sv:380`` to 385). The next lane takes the
        kill in place of the rest of the handoff either way, and its unit ends
        with an error in a frame that is already corrupt.
-     - Not proved. The outcome is decided in the next lane and the merge.
-       ``receiver_kill`` shows only that the next lane takes the kill in
-       either order.
+     - Caught outside sign-off by ``lit_decoder_error_state``, which proves
+       the design plan's rule for a section that fails before its state is
+       ready and fails on this change. That no output of the engine differs
+       is not proved. ``receiver_kill`` shows only that the next lane takes
+       the kill in either order.
    * - ``zdec_lane.sv:464`` (control), ``exec_start`` cleared by
        ``unit_clear`` alone
      - The mutant can raise ``exec_start`` at the first reset edge, while
@@ -452,7 +454,7 @@ Each proof counts cycles of its unit's own clock, so it also holds behind the
 lane's clock gates.
 
 The target prints one line with PASS or FAIL for every property. It fails
-when a proof fails, ends undecided or runs past its limit of 120 s. The 18
+when a proof fails, ends undecided or runs past its limit of 120 s. The 19
 proofs take about 20 s with the run held to 4 cores (two proofs at a time),
 and the longest takes 12 s.
 Several checkers also assert the helper invariants that the induction needs
@@ -461,7 +463,7 @@ set). These are proved with the rest.
 
 ``make prove-survivors-bad`` runs every proof once more on a copy in
 ``build/formal/survivors/bad`` that holds the bad input of the table. Every
-one of the 18 runs ended with a counterexample to the property itself. Where
+one of the 19 runs ended with a counterexample to the property itself. Where
 a helper invariant would fail first, the bad copy leaves the helper out.
 
 .. list-table::
@@ -542,6 +544,14 @@ a helper invariant would fail first, the bad copy leaves the helper out.
      - ``a_start`` comes only after a STREAM_SETUP since the last reset, and
        with ``a_next`` high ``a_next_base`` has been written since that reset.
      - ``a_start`` set by the reset
+   * - ``lit_decoder_error_state``
+     - ``zdec_lit_decoder``
+     - A ``done`` with ``lit_error`` comes with ``huf_state_ready`` high,
+       which stays high until the next ``start``, as *Sitatunga-ZDEC design
+       plan*, section Entropy state of the literals decoder, gives for a
+       section that is corrupt before its state is ready.
+     - ``finished`` not set in FINISH, as in the mutant
+       ``zdec_lit_decoder.sv:1283`` (found at step 7 of 20)
    * - ``lane_output_in_flight``
      - ``zdec_lane_output`` with ``zdec_lane_arbiter``, 9 clients
      - ``hist_req`` high implies ``in_flight`` above 0.
@@ -583,12 +593,12 @@ cover these assumptions:
 
 These parts of the readings are not proved:
 
-- ``zdec_lit_decoder.sv:1283``. The mutant changes ``huf_state_ready``,
-  which is an output of the unit, and with it the messages on the ring. Its
-  effect is decided by the next lane's receiver and unit and by the merge,
-  which no proof of one unit covers, and we did not try a proof of the
-  whole lane or of the ring. ``receiver_kill`` proves only that the next lane takes the kill
-  whether or not the empty Huffman head comes first.
+- ``zdec_lit_decoder.sv:1283``. The mutant breaks ``lit_decoder_error_state``,
+  so a check of the project catches it, but its effect on the engine's
+  outputs is decided by the next lane's receiver and unit and by the merge,
+  which no proof of one unit covers. We did not try a proof of the whole
+  lane or of the ring. ``receiver_kill`` proves only that the next lane
+  takes the kill whether or not the empty Huffman head comes first.
 - ``zdec_lane.sv:464``. That ``unit_clear`` is set at the first reset edge
   (line 438) and that the executor's clock runs in reset (line 569) are read
   from the lane. We did not try a proof of the whole lane, whose clock gates

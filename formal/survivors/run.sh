@@ -203,6 +203,12 @@ proof lit_decoder_next_base 8 zdec_lit_decoder "$boxes" \
 breaks lit_decoder_next_base rtl/zdec_lit_decoder.sv \
   '0,/^      a_start <= 1.b0;/s//      a_start <= 1'"'"'b1;/'
 
+# zdec_lit_decoder.sv:1283, finished not set in FINISH
+proof lit_decoder_error_state 8 zdec_lit_decoder "$boxes" \
+  "rtl/zdec_huf_fse_weights.sv rtl/zdec_huf_stream.sv rtl/zdec_huf_table_builder.sv rtl/zdec_lit_writer.sv rtl/zdec_ram_256x64.sv $models rtl/zdec_lit_decoder.sv formal/survivors/lit_decoder_error_state.sv"
+breaks lit_decoder_error_state rtl/zdec_lit_decoder.sv \
+  '/^        FINISH: begin/,/^        end/s/finished <= 1.b1;/finished <= 1'"'"'b0;/' 20
+
 # zdec_lane_output.sv:109, the error beat without !hist_req
 proof lane_output_in_flight 6 lane_output_in_flight "" \
   "rtl/zdec_lane_arbiter.sv rtl/zdec_exec_stream.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_lane_output.sv formal/survivors/lane_output_in_flight.sv"
