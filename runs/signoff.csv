@@ -5,19 +5,19 @@ zdec,bench_exec_queue_cycles_of_bound,0.872
 zdec,bench_exec_queue_excess_spread,9
 zdec,bench_huffman_lookups_per_cycle,0.969
 zdec,bench_long_frame_bytes_per_cycle,7.057
-zdec,cell_area_um2,8054.87
+zdec,cell_area_um2,7950.81
 zdec,core_area_um2,324447
 zdec,die_area_um2,326938
 zdec,excepted_endpoints,213
 zdec,exceptions,13
-zdec,hold_slack_ns,0.01376
+zdec,hold_slack_ns,0.012737
 zdec,max_delays_ns,1.176
 zdec,period_ns,1.176
-zdec,power_mw,368.043
-zdec,setup_slack_ns,0.023308
+zdec,power_mw,368.032
+zdec,setup_slack_ns,0.045583
 zdec,synth_cells,37438
 zdec,timed_endpoints,39716
-zdec,wire_length_um,841457
+zdec,wire_length_um,842635
 zdec_lane,bench_checker_bytes_per_cycle,6.414
 zdec_lane,bench_cycles,169093
 zdec_lane,bench_huffman_lookups_per_cycle,0.969
