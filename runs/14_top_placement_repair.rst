@@ -73,3 +73,11 @@ slack,electrical`` (s19t).
 The placement figure for run 18 with the enable held was taken by
 loading its ``5_detail_place.odb`` with the functional SDC and
 estimating wires from the placement, as the stage report does.
+
+The whole sign-off of both levels from a clean clone of f893b0b
+(``make signoff RECORD=1 JOBS=11``) gave the lane SIGNOFF PASS with the
+same figures as on run 18, and the top 28 passed checks with only its
+goals open: setup +45.6 ps, hold +12.7 ps, worst slew 0.227 ns, IR drop
+1.81% VDD and 1.63% VSS, 368.0 mW, and no judged DRC marker on 660 of
+3,300 windows. The project's own checks on run 19 all pass
+(``runs/signoff/top_run19_own_checks.txt``).

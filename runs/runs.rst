@@ -380,3 +380,21 @@ counts judged markers in the windows drawn.
      - whole
      - SIGNOFF OPEN, 28 passed, goals open
      - ``signoff/top_clean_47520f7.txt``
+   * - s19t
+     - top, run 19
+     - f893b0b
+     - slack, electrical
+     - both pass, setup +45.6 ps, hold +12.7 ps
+     - ``signoff/top_run19_slack.txt``
+   * - clean f893b0b, lane
+     - lane, run 18
+     - f893b0b (clean clone, ``make signoff``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/lane_clean_f893b0b.txt``
+   * - clean f893b0b, top
+     - top, run 19
+     - f893b0b (clean clone, ``make signoff``)
+     - whole
+     - SIGNOFF OPEN, 28 passed, goals open
+     - ``signoff/top_clean_f893b0b.txt``
