@@ -69,3 +69,9 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_checker_bytes_per_cycle"
 min = 7.9
+
+# outline at RTL freeze, 659.88 x 495.45 um (4:3) around the frozen lanes,
+# with room for the row and site rounding of a small change
+[[goal]]
+figure = "die_area_um2"
+max = 328600

@@ -1,7 +1,7 @@
 # Sitatunga-ZDEC decoder lane: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 56000                      # twice the lane estimate of 28,000 instances
+cells = 80000                      # planned size corrected from the estimate of 28,000 to the 78,763 cells of the full lane's synthesis
 
 [limits]
 ir_drop_pct = 1.0                  # the lane's share of the 3% rail budget; the top holds 2.0
@@ -31,3 +31,9 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_huffman_lookups_per_cycle"
 min = 0.95
+
+# outline at RTL freeze, 204.23 x 204.39 um at 54.1% utilization, with room
+# for the row and site rounding of a small change
+[[goal]]
+figure = "die_area_um2"
+max = 41950
