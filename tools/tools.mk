@@ -48,3 +48,8 @@ simulate = $(SIM) -f $(1) --top $(2) --seed $(3)
 SIMULATE_NETLIST := $(SIM) -nospecify --threads 2
 # $(call simulate_netlist,FILE_LIST,TOP)
 simulate_netlist = $(SIMULATE_NETLIST) -f $(1) --top $(2) --seed 1
+
+# VERSIONS
+# One command a tool, each printing its version on its first line.
+TOOL_VERSION_COMMANDS := "$(SYNTH) --version" "$(firstword $(PNR)) --version" "$(firstword $(SIM)) --version" \
+	"$(EQUIV) --version"
