@@ -342,3 +342,263 @@ Every lane port is driven from a register and every lane input is registered in 
      - performance counters
 
 The descriptor fields (``blk_kind``, ``blk_first``, ``blk_last`` and ``blk_size``) are constant over the beats of a unit. Every beat of a unit but the last carries 8 bytes. A compressed block carries its block content, a raw block its bytes, an RLE block its one byte (``blk_bytes`` 1) with its size on ``blk_size``, and a pass-through chunk 1 to 8,192 bytes of a skippable or software frame. An abort unit is one beat with no bytes and tells the lane that its frame ended inside a block. A lane returns exactly one unit on its output port for every unit it takes, in the order taken. A pass-through chunk comes back unchanged. An abort unit, a killed unit and a corrupt unit end with ``out_error`` set.
+
+Pin order
+---------
+
+The signal pins of ``zdec`` are on two edges. The input stream takes the west half of the south edge and the output stream the east half, facing the ingest DMA and the log parser. The APB port, ``irq``, the clocks, the resets and the scan ports are on the west edge. Every signal pin of ``zdec_lane`` is on its south edge. The supplies have no edge pins: ``VDD`` and ``VSS`` are M9 straps over the whole of ``zdec`` and M5 straps over the lane.
+
+The tables are written by ``scripts/pin_order.py`` from the final DEF of each level (lane layout run 18, top layout run 19), and ``make check-pin-table`` fails when they no longer match that DEF. A position is the centre of the pin shape in um from the lower-left corner of the die, along x on the north and south edges and along y on the east and west edges. Each row is a bus or a run of pins at a regular pitch, in placement order. The first and last positions of a row are exact, and the pitch is the mean spacing between them. Every other pin of a row lies within 0.048 um (one M4 or M5 track) of its place at that pitch in ``zdec``, and within 0.5 um in the lane, where pins step around the tracks under the M5 supply straps. The exact position of every pin is in ``zdec_pins.tsv`` and ``zdec_lane_pins.tsv`` of the hand-off.
+
+.. list-table:: Pins of zdec
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Pins
+     - Names
+   * - south
+     - M5
+     - 22.140
+     - 288.972
+     - 2.101
+     - 128
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[127]``
+   * - south
+     - M5
+     - 291.084
+     - 322.572
+     - 2.099
+     - 16
+     - ``s_axis_tkeep[0]`` to ``s_axis_tkeep[15]``
+   * - south
+     - M5
+     - 324.684
+     - 328.908
+     - 2.112
+     - 3
+     - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+   * - south
+     - M5
+     - 331.020
+     - 607.068
+     - 2.174
+     - 128
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
+   * - south
+     - M5
+     - 609.228
+     - 641.868
+     - 2.176
+     - 16
+     - ``m_axis_tkeep[0]`` to ``m_axis_tkeep[15]``
+   * - south
+     - M5
+     - 644.028
+     - 652.716
+     - 2.172
+     - 5
+     - ``m_axis_tuser[0]`` to ``m_axis_tuser[1]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+   * - west
+     - M4
+     - 2.028
+     - 9.660
+     - 1.908
+     - 5
+     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+   * - west
+     - M4
+     - 11.532
+     - 32.460
+     - 1.903
+     - 12
+     - ``apb_paddr[0]`` to ``apb_paddr[11]``
+   * - west
+     - M4
+     - 34.380
+     - 93.324
+     - 1.901
+     - 32
+     - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+   * - west
+     - M4
+     - 95.244
+     - 154.188
+     - 1.901
+     - 32
+     - ``apb_prdata[0]`` to ``apb_prdata[31]``
+   * - west
+     - M4
+     - 156.108
+     - 163.692
+     - 1.896
+     - 5
+     - ``apb_pready``, ``apb_pslverr``, ``irq``, ``clk``, ``rst_n``
+   * - west
+     - M4
+     - 165.612
+     - 167.484
+     - 1.872
+     - 2
+     - ``scan_en``, ``scan_mode``
+   * - west
+     - M4
+     - 169.404
+     - 220.764
+     - 1.902
+     - 28
+     - ``scan_in[0]`` to ``scan_in[27]``
+   * - west
+     - M4
+     - 222.636
+     - 273.996
+     - 1.902
+     - 28
+     - ``scan_out[0]`` to ``scan_out[27]``
+
+.. list-table:: Pins of zdec_lane
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Pins
+     - Names
+   * - south
+     - M5
+     - 23.820
+     - 24.876
+     - 0.352
+     - 4
+     - ``clk``, ``rst_n``, ``blk_valid``, ``blk_ready``
+   * - south
+     - M5
+     - 25.260
+     - 47.724
+     - 0.357
+     - 64
+     - ``blk_data[0]`` to ``blk_data[63]``
+   * - south
+     - M5
+     - 48.060
+     - 49.500
+     - 0.360
+     - 5
+     - ``blk_bytes[0]`` to ``blk_bytes[3]``, ``blk_end``
+   * - south
+     - M5
+     - 49.836
+     - 51.276
+     - 0.360
+     - 5
+     - ``blk_kind[0]`` to ``blk_kind[2]``, ``blk_first``, ``blk_last``
+   * - south
+     - M5
+     - 51.612
+     - 56.268
+     - 0.358
+     - 14
+     - ``blk_size[0]`` to ``blk_size[13]``
+   * - south
+     - M5
+     - 56.604
+     - 56.988
+     - 0.384
+     - 2
+     - ``ring_in_valid``, ``ring_in_ready``
+   * - south
+     - M5
+     - 57.324
+     - 79.788
+     - 0.357
+     - 64
+     - ``ring_in_data[0]`` to ``ring_in_data[63]``
+   * - south
+     - M5
+     - 80.172
+     - 81.612
+     - 0.360
+     - 5
+     - ``ring_in_kind[0]`` to ``ring_in_kind[2]``, ``out_valid``, ``out_ready``
+   * - south
+     - M5
+     - 81.948
+     - 104.508
+     - 0.358
+     - 64
+     - ``out_data[0]`` to ``out_data[63]``
+   * - south
+     - M5
+     - 104.796
+     - 106.188
+     - 0.348
+     - 5
+     - ``out_bytes[0]`` to ``out_bytes[3]``, ``out_end``
+   * - south
+     - M5
+     - 106.572
+     - 107.292
+     - 0.360
+     - 3
+     - ``out_error``, ``ring_out_valid``, ``ring_out_ready``
+   * - south
+     - M5
+     - 107.628
+     - 130.092
+     - 0.357
+     - 64
+     - ``ring_out_data[0]`` to ``ring_out_data[63]``
+   * - south
+     - M5
+     - 130.476
+     - 131.388
+     - 0.456
+     - 3
+     - ``ring_out_kind[0]`` to ``ring_out_kind[2]``
+   * - south
+     - M5
+     - 131.532
+     - 142.572
+     - 0.356
+     - 32
+     - ``stat_units[0]`` to ``stat_units[31]``
+   * - south
+     - M5
+     - 142.956
+     - 153.996
+     - 0.356
+     - 32
+     - ``stat_huf_lookups[0]`` to ``stat_huf_lookups[31]``
+   * - south
+     - M5
+     - 154.380
+     - 165.420
+     - 0.356
+     - 32
+     - ``stat_huf_cycles[0]`` to ``stat_huf_cycles[31]``
+   * - south
+     - M5
+     - 165.756
+     - 176.844
+     - 0.358
+     - 32
+     - ``stat_exec_cycles[0]`` to ``stat_exec_cycles[31]``
+   * - south
+     - M5
+     - 177.180
+     - 178.956
+     - 0.355
+     - 6
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[3]``
+   * - south
+     - M5
+     - 179.340
+     - 180.396
+     - 0.352
+     - 4
+     - ``scan_out[0]`` to ``scan_out[3]``

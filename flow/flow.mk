@@ -21,7 +21,8 @@ TOP_SDC := constraints/zdec_func.sdc constraints/zdec_shift.sdc constraints/zdec
 	floorplan-lane pdn-lane global-place-lane check-lane-stage views-lane \
 	floorplan-top pdn-top global-place-top test-no-256x128 test-floorplan \
 	cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top \
-	views-top gds-top layout handoff images check-slvt flat-timing scan-shift reset-xcheck \
+	views-top gds-top layout handoff handoff-reports check-pin-table pin-table test-pin-table \
+	test-handoff-manifest images check-slvt flat-timing scan-shift reset-xcheck \
 	test-slvt test-flat-timing test-scan-shift test-reset-xcheck test-checks eq-lane-final bump-sources check-bump-sources
 
 # Threads for each layout step. The count is fixed rather than taken from
@@ -165,15 +166,57 @@ gds-top: route-top gds-lane
 layout: gds-lane gds-top
 
 # HAND-OFF
+# The views of both levels for chip integration, with the verdicts of the
+# sign-off runs named by SIGNOFF_LANE and SIGNOFF_TOP.
 HANDOFF := build/handoff
-handoff: layout views-lane views-top
+SIGNOFF_LANE ?= build/signoff/zdec_lane
+SIGNOFF_TOP ?= build/signoff/zdec
+
+# $(call handoff_views,BUILD,LEVEL)
+handoff_views = $(1)/final/$(2).gds $(1)/final/$(2).def $(1)/$(2).lef $(1)/$(2)_ss.lib $(1)/$(2)_tt.lib $(1)/$(2)_ff.lib \
+	$(1)/$(2).v $(1)/$(2)_ss.spef $(1)/$(2)_tt.spef $(1)/$(2)_ff.spef $(1)/scan_chains.tsv $(1)/$(2)_pins.tsv
+
+# Largest distance in um of a pin from its place at its row's pitch in the
+# pin tables. The top's is one M4 or M5 track. The lane's pins step around
+# the tracks under its M5 supply straps, so its rows allow more.
+PIN_TOLERANCE_TOP := 0.048
+PIN_TOLERANCE_LANE := 0.5
+PIN_LEVELS = --level zdec_lane $(LANE)/zdec_lane_pins.tsv $(PIN_TOLERANCE_LANE) \
+	--level zdec $(TOP)/zdec_pins.tsv $(PIN_TOLERANCE_TOP)
+
+$(LANE)/zdec_lane_pins.tsv: $(LANE)/final/zdec_lane.def scripts/pin_order.py
+	scripts/pin_order.py $< -o $@
+
+$(TOP)/zdec_pins.tsv: $(TOP)/final/zdec.def scripts/pin_order.py
+	scripts/pin_order.py $< -o $@
+
+PIN_DOC ?= doc/interface.rst
+check-pin-table: $(LANE)/zdec_lane_pins.tsv $(TOP)/zdec_pins.tsv
+	scripts/check_pin_table.py $(PIN_DOC) $(PIN_LEVELS)
+
+# Prints the tables of doc/interface.rst, section Pin order, after a new
+# layout.
+pin-table:
+	scripts/pin_order.py $(TOP)/final/zdec.def --table zdec --tolerance $(PIN_TOLERANCE_TOP)
+	@echo
+	scripts/pin_order.py $(LANE)/final/zdec_lane.def --table zdec_lane --tolerance $(PIN_TOLERANCE_LANE)
+
+# Fails before the layout is brought up to date, so that no hand-off goes
+# without its verdicts.
+handoff-reports:
+	@for report in $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json; do \
+		test -f $$report || { echo "handoff: no sign-off report $$report (make signoff, or set SIGNOFF_LANE and SIGNOFF_TOP)" >&2; exit 1; }; \
+	done
+
+handoff: handoff-reports layout views-lane views-top
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-pin-table
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/zdec_lane $(HANDOFF)/zdec
-	cp $(LANE)/final/zdec_lane.gds $(LANE)/final/zdec_lane.def $(LANE)/zdec_lane.lef $(LANE)/zdec_lane.v $(LANE)/zdec_lane_*.lib \
-		$(LANE)/zdec_lane_*.spef $(LANE_SDC) $(HANDOFF)/zdec_lane/
-	cp $(TOP)/final/zdec.gds $(TOP)/final/zdec.def $(TOP)/zdec.lef $(TOP)/zdec.v $(TOP)/zdec_*.lib \
-		$(TOP)/zdec_*.spef $(TOP_SDC) $(HANDOFF)/zdec/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	cp $(call handoff_views,$(LANE),zdec_lane) $(LANE_SDC) $(HANDOFF)/zdec_lane/
+	cp $(call handoff_views,$(TOP),zdec) $(TOP_SDC) $(HANDOFF)/zdec/
+	python3 scripts/handoff_manifest.py $(HANDOFF) --signoff zdec_lane $(SIGNOFF_LANE)/report.json \
+		--signoff zdec $(SIGNOFF_TOP)/report.json --version-command $(TOOL_VERSION_COMMANDS) "klayout -v"
+	@head -n 30 $(HANDOFF)/MANIFEST.txt
 
 # PICTURES
 # Small pictures of both final layouts for the documents. They are drawn by
@@ -303,10 +346,19 @@ test-reset-xcheck: $(SIM_MODELS)
 
 test-checks: test-slvt test-flat-timing test-scan-shift test-reset-xcheck
 
+# These two need no layout. The pin check runs on a small DEF and on wrong
+# copies of its table.
+test-pin-table:
+	tests/test_pin_table.sh
+
+test-handoff-manifest:
+	tests/test_handoff_manifest.sh
+
 # CI
 # The lane through global placement with its checks, then equivalence, then
-# the floorplan rules, and the tests of the SLVT and flat-timing scripts.
-ci-flow: test-no-256x128 test-slvt test-flat-timing check-lane-stage
+# the floorplan rules, and the tests of the SLVT, flat-timing, pin-table and
+# manifest scripts.
+ci-flow: test-no-256x128 test-slvt test-flat-timing test-pin-table test-handoff-manifest check-lane-stage
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eq-lane LANE_LAST_DEF=$(LANE)/4_global_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan LANE_LAST_DEF=$(LANE)/4_global_place.def TOP_LAST_DEF=
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-floorplan

@@ -99,6 +99,9 @@ if missing:
 # WRITE
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+
+# No dates in the records, so that a merge repeats byte for byte.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(settings["out"], save)
 print(f"merge_gds: {settings['out']} with {len(done)} cells below {settings['design']}")
