@@ -1,7 +1,7 @@
 Sitatunga-ZDEC design plan
 ==========================
 
-Sitatunga-ZDEC is a Zstandard decompression engine for the log-ingest path of a SmartNIC, two per chip, on ASAP7 at 850 MHz. It takes seekable-format streams on a 128-bit AXI4-Stream input from the ingest DMA and gives the decoded bytes on a 128-bit AXI4-Stream output to the log parser. Data frames with a window of at most 8 KiB and no dictionary are decoded. Skippable frames (the seek table) and every other frame pass through unchanged. The design is a top level ``zdec`` with six copies of a hardened lane ``zdec_lane``, 78 SRAM macros and about 186,000 placed instances.
+Sitatunga-ZDEC is a Zstandard decompression engine for the log-ingest path of a SmartNIC, two per chip, on ASAP7 at 850 MHz. It takes seekable-format streams on a 128-bit AXI4-Stream input from the ingest DMA and gives the decoded bytes on a 128-bit AXI4-Stream output to the log parser. Data frames with a window of at most 8 KiB and no dictionary are decoded. Skippable frames (the seek table) and every other frame pass through unchanged. The design is a top level ``zdec`` with six copies of a hardened lane ``zdec_lane``, 78 SRAM macros and 581,281 placed cells (lane layout run 18, top layout run 19), about three times the 186,000 placed instances that the requirements estimated (see *Lane count*).
 
 What is seen at the ports and registers of both levels is specified in *Interface of zdec*, and this plan does not repeat it.
 
@@ -28,17 +28,17 @@ Levels and units
      - Module
      - Copies
      - Units
-     - Estimate
+     - Placed cells
    * - lane, hardened
      - ``zdec_lane``
      - six, ``u_lane_0`` to ``u_lane_5``
      - block writer, literal section decoder (Huffman weights, table builder, four-stream decoder), sequence section decoder (FSE table builder, three state machines), sequence executor, ring sender and receiver, output port, performance counters
-     - 28,000 instances, 13 macros
+     - 88,176 and 13 macros (layout run 18), estimated at 28,000
    * - top
      - ``zdec``
      - one
      - frame-header parser, dispatcher, merge, xxHash64 checker, finalizer, status stage, APB register file with status FIFO and counters, reset synchronizers
-     - 18,000 instances of its own
+     - 52,225 of its own (layout run 19), estimated at 18,000
 
 Every lane has the same RTL, netlist and layout. The lane count is a parameter of the top (6 or 8) and is derived below.
 
@@ -246,14 +246,44 @@ The ring is the other limit on long frames. Every hop carries the whole window o
 Lane count
 ----------
 
-Six lanes are planned. Throughput needs four (4 x 2.0 bytes a cycle), and six leave room for blocks that spend longer in phase 2. The requirement allows eight if synthesis allows. The choice is made on placed instances, not synthesized cells, and six is kept unless eight comes nearer 186,000 placed instances. With T placed instances of the top and L of a lane, eight is nearer only when 7L + T < 186,000, that is, with T = 18,000, when a placed lane comes in under 24,000 instances. Seven lanes are never used (91 macros, no floorplan slot, 32 scan chains). Eight lanes would need 104 macros, a 4 x 2 lane array, its own ring order and 36 scan chains, so that change goes through review first.
+Six lanes are planned. Throughput needs four (4 x 2.0 bytes a cycle), and six leave room for blocks that spend longer in phase 2. The requirement allows eight if synthesis allows. The choice is made on placed instances, not synthesized cells, and six is kept unless eight comes nearer 186,000 placed instances. With T placed instances of the top and L of a lane, eight is nearer only when 7L + T < 186,000. Seven lanes are never used (91 macros, no floorplan slot, 32 scan chains). Eight lanes would need 104 macros, a 4 x 2 lane array, its own ring order and 36 scan chains, so that change goes through review first.
+
+We count placed instances as sign-off does, the standard cells of the final layout without taps, fill and decaps. The sign-off of commit f893b0b gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Estimate
+     - Placed over estimate
+   * - lane (layout run 18)
+     - 78,763 (15,315 registers)
+     - 88,176, with 3,375 taps and 13 macros besides
+     - 28,000
+     - 3.1
+   * - top, own logic (layout run 19)
+     - 37,438 (9,572 registers)
+     - 52,225, with 16,773 taps besides
+     - 18,000
+     - 2.9
+   * - six lanes and the top
+     - 510,016
+     - 581,281, with 78 macros besides
+     - 186,000
+     - 3.1
+
+With L = 88,176 and T = 52,225, 7L + T is 669,457, so six lanes stay nearer the estimate and six are kept. Eight would give about 757,600 placed cells with the same top.
+
+The requirements' counts are estimates made before any RTL. The lane's synthesis alone is 2.8 times its estimate, because the two decoders hold most of it: at the first synthesis (layout run 01) the literal decoder took about 31,000 cells (the 256-entry weight buffer and two stream engines with 128-to-1 selections) and the sequence decoder about 18,000 (three table builders that each hold their normalized counts). Layout then adds 12% in the lane and 39% at the top, mostly hold buffers (4,468 in the lane of layout run 18 and 7,169 at the top of layout run 19) and the buffers of slew and timing repair. The design is neither padded nor cut to meet the estimate. Every unit is built at full size from the RTL, no logic was added to reach a size, and the lane's cell limit for sign-off was set from its full synthesis.
 
 Floorplan
 ---------
 
-A lane is about 150 x 172 um at 54% utilization with its macros counted, to be re-derived from the first synthesis. Every macro sits at the lane edge: the history ring in the west column mirrored so that its pins face east, the literal buffer in the east column unmirrored, the Huffman and length tables in a north band and the offset table beside the sequence decoder. Every pin face has an escape gap sized so that its signals take at most half of the M3 and M5 tracks. All lane signal pins are on the south edge.
+A lane is 204.23 x 204.39 um at 54.1% utilization with its macros counted (layout run 18), nearly square because its cells outgrow the memory columns. Every macro sits at the lane edge: the history ring in the west column mirrored so that its pins face east, the literal buffer in the east column unmirrored, the Huffman and length tables in a north band and the offset table beside the sequence decoder. Every pin face has an escape gap sized so that its signals take at most half of the M3 and M5 tracks. All lane signal pins are on the south edge.
 
-The top is a 4:3 rectangle, about 560 x 420 um in the first estimate, with six lanes in two rows of three and 10 um channels. A south strip of about 40 um holds the parser and dispatcher in the west and the merge and checker in the east, under their buses, and the APB block and the synchronizers sit in the west margin. The south row holds ``u_lane_0`` to ``u_lane_2`` from west to east in R0. The north row holds ``u_lane_3`` to ``u_lane_5`` from east to west, mirrored in Y, so every ring hop joins neighbours. Both outlines are derived from the netlist in the floorplan section below.
+The top is a 4:3 rectangle of 659.88 x 495.45 um (layout run 19), with six lanes in two rows of three and 10 um channels. A south strip of 69.5 um, at least 40 um and the rest from the stretch to 4:3, holds the parser and dispatcher in the west and the merge and checker in the east, under their buses, and the APB block and the synchronizers sit in the west margin. The south row holds ``u_lane_0`` to ``u_lane_2`` from west to east in R0. The north row holds ``u_lane_3`` to ``u_lane_5`` from east to west, mirrored in Y, so every ring hop joins neighbours. Both outlines are derived from the netlist in the floorplan section below.
 
 Clocks and resets
 -----------------
@@ -297,9 +327,29 @@ Lanes route signals on M1 to M5 and carry their supply pins on M5, over M1 and M
 
 The static IR-drop limit of 3% per rail is shared between the levels, because a lane's drop adds to the drop in the top's grid above it: 1.0% in a lane and 2.0% at the top.
 
-The macro power is 1.6 mW for each 256x64 and 0.9 mW for each 256x32, which gives 12 x 1.6 + 0.9 = 20.1 mW for a lane, 121 mW for six lanes, and 0.78 W/mm2 over a 150 x 172 um lane outline before any logic is counted. Sign-off feeds the top where the chip's bumps land, 16 um pads with each rail on a 50 um pitch, which is about 11 x 8 = 88 feeds a rail over the top outline, and no point of the top is more than about 35 um from a feed of each rail. The feed is the M9 strap under each pad, not one point. A single point feed read 2.7% at 1.6 W/mm2 on this kit, which scaled to the top's 2.0% share allows about 1.2 W/mm2. The M8 and M9 widths are therefore set from a lane power estimate with the activity of the sustained workload before the first full pass. All figures in this section are estimates until that pass.
+The specification's macro power, 1.6 mW for each 256x64 and 0.9 mW for each 256x32, gives 12 x 1.6 + 0.9 = 20.1 mW for a lane before any logic is counted. Sign-off measures the power at TT with the activity of the sustained workload. In the sign-off of commit f893b0b a lane takes 58.3 mW (layout run 18), 45.8 mW of it in its memories, which is 1.40 W/mm2 over the lane outline. The top takes 368.0 mW (layout run 19), that is six lanes at 58.35 mW and 17.9 mW of its own logic, or 1.13 W/mm2 over the top outline.
 
-As built, the top's grid has 1.6 um straps on M8 and M9 that alternate VSS and VDD at 1.0 um spacing, the kit's least for long edges on those layers, and stacked vias from M8 down to the lanes' M5 strap pins and to the top's own M5 straps. Sign-off takes each lane's current in at the middle of each of its M5 strap pins, and the 0.12 um M5 strap between that point and the nearest via stack carried most of the drop (layout runs 12 and 13). So the M8 straps straddle the pin middles of both lane rows, VSS below and VDD above, 0.5 um from the middle on each side, and the M8 pitch is derived from the distance between the two rows (41 pairs of 5.222 um in layout run 14). The grid script fails if a row's pin middle does not lie between the two rails' straps at that distance.
+Sign-off feeds the top where the chip's bumps land, 16 um pads with each rail on a 50 um pitch and the VSS pads staggered by 25 um from the VDD pads. Over the top outline of layout run 19 that is 130 pads a rail, and no point of the top is more than about 35 um from a pad of each rail. The feed is not one point. Every M9 strap of a pad's rail that lies under the pad is fed at nine points along it, 3,240 points a rail. A single point feed read 2.7% at 1.6 W/mm2 on this kit, which scaled to the top's 2.0% share allows about 1.2 W/mm2, and the measured 1.13 W/mm2 lies below that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - lane (layout run 18)
+     - 1.0%
+     - 0.28% (1.99 mV)
+     - 0.26% (1.79 mV)
+   * - top (layout run 19)
+     - 2.0%
+     - 1.81% (12.7 mV, in ``u_lane_3``)
+     - 1.63% (11.4 mV, in ``u_lane_2``)
+
+These are the static drops of the sign-off of commit f893b0b, the lane's with ideal supplies at its M5 pins and the top's with ideal supplies at the feed points. Together they stay within 2.1% of the 3% budget. The memories' power comes from their typical-only views and the specification's figures, so the power and IR-drop figures of both levels are estimates.
+
+As built, the top's grid has 1.6 um straps on M8 and M9 that alternate VSS and VDD at 1.0 um spacing, the kit's least for long edges on those layers, and stacked vias from M8 down to the lanes' M5 strap pins and to the top's own M5 straps. Sign-off takes each lane's current in at the middle of each of its M5 strap pins, and the 0.12 um M5 strap between that point and the nearest via stack carried most of the drop (layout runs 12 and 13). So the M8 straps straddle the pin middles of both lane rows, VSS below and VDD above, 0.5 um from the middle on each side, and the M8 pitch is derived from the distance between the two rows (41 pairs of 5.229 um between the pin middles at 172.66 and 387.04 um in layout run 19). The grid script fails if a row's pin middle does not lie between the two rails' straps at that distance.
 
 Units
 -----
