@@ -1,0 +1,369 @@
+from dataclasses import dataclass, field, replace
+
+from executor import ExecOptions, run_unit, WORD
+
+LANES = 6
+
+
+@dataclass
+class Costs:
+    # phase 1, block port at 8 bytes a beat
+    receive_fixed: int = 2
+    receive_per_byte: float = 0.125
+    # phase 2, fitted to the lane trace
+    literal_fixed: float = 1030.0
+    literal_per_literal: float = 0.869
+    literal_per_byte: float = -0.034
+    literal_huffman_table: float = 195.0
+    release_fixed: float = 261.0
+    release_per_byte: float = 0.0915
+    release_per_literal: float = 0.0652
+    build_fixed: float = 60.0
+    build_per_offset_state: float = 5.0
+    build_per_match_state: float = 3.9
+    record_cycles: float = 2.0
+    literal_header: int = 20          # receive done to a known literals header
+    # ring and handoff
+    handoff: int = 5                  # executor done to offsets and info at the next lane
+    start: int = 1                    # handoff or decoders free to executor start
+    hop: int = 3                      # ring word from sender to the receiver's history ring
+    part_a_lag: int = 2               # executor write to the ring sender
+    export_cycles: int = 500          # tables built to the end of the entropy state on the ring
+    late_send_rate: float = 1.0       # part A words a cycle in the late order
+    history_send_rate: float = 0.92   # part B words a cycle read from the history ring
+    # merge and checker
+    output_lag: int = 20              # executor done to the merge's last beat of a unit it heads
+    merge_follow: float = 0.88        # words a cycle the merge takes from a unit still executing
+    readback_misaligned: float = 0.75 # words a cycle the output port reads of a unit off the word grid
+    checker_first: int = 6            # first output word to the first checker byte
+    checker_last: int = 4
+    lane_clear: int = 4
+
+
+@dataclass
+class Structure:
+    name: str = "present"
+    exec_options: ExecOptions = field(default_factory=ExecOptions)
+    overlap: bool = False             # offsets resolved in the sequence decoder, successor starts early
+    resolve_cycles: float = 1.0       # cycles a record in the resolve pass of the sequence decoder
+    shared_banks: bool = False        # ring input and merge reads take history ports of the running unit
+    merge_snoop: bool = False         # merge takes the head unit's words at the executor's write port
+    output_rate: float = None         # words a cycle of the output port on a unit off the word grid
+    lanes: int = LANES
+    early_sequences: bool = False     # sequences decoder starts beside the literals decoder
+    block_words_last: bool = False    # window words on the next lane's compressed block go last
+    own_output_first: bool = False    # part A first, then part B newest first
+    costs: Costs = field(default_factory=Costs)
+
+
+@dataclass
+class UnitTimes:
+    receive_start: float = 0
+    receive_done: float = 0
+    literals_done: float = 0
+    decoders_free: float = 0
+    handoff: float = 0
+    exec_start: float = 0
+    exec_done: float = 0
+    merge_done: float = 0
+    finished: float = 0
+    exec_cycles: int = 0
+    result: object = None
+    late: bool = False                # ring sender in the late order
+    tables_built: float = 0
+    lengths_known: float = 0
+    info_known: float = 0
+    offsets_in: float = 0
+    resolved: float = 0
+    window_start: float = 0
+    part_a_sent: float = 0
+    send_done: float = 0
+    word_offset: float = 0
+    source_wait: float = 0
+    gate_wait: float = 0
+    arrival: dict = field(default_factory=dict)
+
+
+@dataclass
+class RunResult:
+    units: list
+    checker_bytes: int
+    checker_cycles: float
+    rate: float
+    exec_cycles: int
+    start_gap: float
+    profile: dict
+
+
+def phase_times(unit, costs):
+    receive = costs.receive_fixed + costs.receive_per_byte * unit.block_size
+    if unit.kind != "compressed":
+        return receive, 0, 0, None
+    literals = (costs.literal_fixed + costs.literal_per_literal * unit.literals
+                + costs.literal_per_byte * unit.block_size
+                + (costs.literal_huffman_table if unit.literal_mode == "huffman" else 0))
+    release = (costs.release_fixed + costs.release_per_byte * unit.block_size
+               + costs.release_per_literal * unit.literals)
+    logs = unit.table_logs
+    build = (costs.build_fixed + costs.build_per_offset_state * (1 << logs[1])
+             + costs.build_per_match_state * (1 << logs[2]))
+    return receive, literals, release, build
+
+
+def receive_window(number, units, times, costs, lanes=LANES):
+    start = 0.0
+    if number:
+        start = times[number - 1].receive_done + 1
+    if number >= lanes:
+        start = max(start, times[number - lanes].finished + costs.lane_clear)
+    receive = costs.receive_fixed + costs.receive_per_byte * units[number].block_size
+    return start, start + receive
+
+
+def run_stream(units, structure):
+    costs = structure.costs
+    times = []
+    position = 0
+    frame_position = {}
+    for number, unit in enumerate(units):
+        record = UnitTimes()
+        receive, literals, release, build = phase_times(unit, costs)
+
+        # LANE AND BLOCK PORT
+        record.receive_start, record.receive_done = receive_window(number, units, times, costs,
+                                                                            structure.lanes)
+        record.literals_done = record.receive_done + literals
+        record.decoders_free = record.literals_done + release
+        sequences_start = record.literals_done + 1
+        if structure.early_sequences and unit.kind == "compressed":
+            sequences_start = record.receive_done + costs.literal_header
+            record.decoders_free = max(record.literals_done, sequences_start + release)
+        position = frame_position.get(unit.frame, 0)
+        frame_position[unit.frame] = position + unit.size
+
+        # HANDOFF
+        predecessor = times[-1] if not unit.first else None
+        record.tables_built = sequences_start + (build or 0)
+        record.lengths_known = record.receive_done
+        if unit.kind == "compressed":
+            record.lengths_known = record.tables_built + costs.record_cycles * len(unit.sequences)
+        ready = record.decoders_free
+        if structure.overlap:
+            # offsets resolved in the sequence decoder travel behind the entropy state
+            record.offsets_in = 0
+            if predecessor is not None:
+                record.offsets_in = (max(predecessor.resolved, predecessor.tables_built + costs.export_cycles)
+                                     + costs.hop + costs.handoff)
+            count = len(unit.sequences)
+            record.resolved = max(record.lengths_known, record.offsets_in + structure.resolve_cycles * count)
+            record.handoff = record.offsets_in
+            ready = max(ready, record.offsets_in)
+        elif predecessor is not None:
+            handoff = max(predecessor.exec_done + costs.handoff, predecessor.part_a_sent + costs.hop)
+            record.handoff = handoff
+            ready = max(ready, handoff)
+        record.exec_start = ready + costs.start
+        record.info_known = record.decoders_free
+        if predecessor is not None:
+            if predecessor.late:
+                record.info_known = max(record.info_known, record.handoff)
+            else:
+                record.info_known = max(record.info_known, predecessor.window_start + costs.hop)
+
+        # RECORDS
+        record_times = None
+        record.late = False
+        if unit.kind == "compressed" and unit.sequences:
+            first = sequences_start + build - record.exec_start
+            record_times = [first + costs.record_cycles * i for i in range(len(unit.sequences))]
+            if structure.overlap:
+                begin = record.offsets_in - record.exec_start
+                record_times = [max(time, begin + structure.resolve_cycles * i) + 1
+                                for i, time in enumerate(record_times)]
+            else:
+                record.late = first + costs.record_cycles * len(unit.sequences) > 0
+        if not structure.overlap and not unit.last and unit.first and unit.kind == "compressed":
+            record.late = True
+
+        # EXECUTOR
+        window_ready = None
+        slot_ready = None
+        other_banks = None
+        if predecessor is not None:
+            window_ready = window_words(predecessor.arrival, position, record.exec_start)
+            if structure.overlap:
+                slot_ready = own_slots(predecessor.arrival, position, record.exec_start)
+            if structure.shared_banks:
+                other_banks = ring_writes(predecessor.arrival, record.exec_start)
+        sequences = [(ll, ml, offset) for ll, ml, offset, _ in unit.sequences]
+        literal_size = unit.literals if unit.kind == "compressed" else unit.size
+        result = run_unit(sequences, literal_size, position % 8192, unit.history, structure.exec_options,
+                          record_times=record_times, window_ready=window_ready, slot_ready=slot_ready,
+                          other_banks=other_banks)
+        record.result = result
+        record.exec_cycles = result.cycles
+        record.exec_done = record.exec_start + result.cycles
+
+        # RING HOP TO THE NEXT LANE
+        record.arrival = {}
+        record.part_a_sent = record.exec_done
+        record.send_done = record.exec_done
+        if not unit.last:
+            hop_ring(record, predecessor, unit, position, times, number, units, costs, structure)
+
+        # MERGE
+        words = (position % WORD + unit.size + WORD - 1) // WORD if unit.size else 1
+        merge_start = times[-1].merge_done if times else 0
+        first_word = record.exec_start + (result.word_times[0] if result.word_times else result.cycles)
+        merge_start = max(merge_start, first_word)
+        # The output port keeps at most four words in its stream and in flight, and a read takes four
+        # cycles to reach the stream. A unit that does not start on a word boundary holds one word
+        # back in the stream, so it is read at three words in four cycles.
+        rate = costs.readback_misaligned if position % WORD else 1.0
+        if structure.output_rate is not None and position % WORD:
+            rate = structure.output_rate
+        if structure.shared_banks or structure.merge_snoop or structure.overlap:
+            record.merge_done = merge_schedule(record, result, words, merge_start, rate, position, structure)
+        elif merge_start < record.exec_done:
+            during = min(words, (record.exec_done - merge_start) * min(rate, costs.merge_follow))
+            record.merge_done = record.exec_done + max(costs.output_lag, (words - during) / rate)
+        else:
+            record.merge_done = merge_start + words / rate
+        record.word_offset = first_word
+        record.finished = max(record.merge_done, record.send_done, record.exec_done) + 1
+        times.append(record)
+
+    data = [(u, t) for u, t in zip(units, times) if u.size]
+    first_byte = data[0][1].word_offset + costs.checker_first
+    last_byte = max(t.merge_done for _, t in data) + costs.checker_last
+    checker_bytes = sum(u.size for u in units)
+    cycles = last_byte - first_byte + 1
+    starts = sorted(t.exec_start for t in times)
+    gap = (starts[-1] - starts[0]) / (len(starts) - 1) if len(starts) > 1 else 0
+    profile = {}
+    for name in ("full", "partial", "partial_bytes", "partial_two", "idle", "idle_no_command", "idle_write_full",
+                 "idle_match", "idle_window", "idle_literal", "write_lost", "write_slot_wait", "read_lost"):
+        profile[name] = sum(getattr(t.result, name) for t in times)
+    return RunResult(times, checker_bytes, cycles, checker_bytes / cycles, sum(t.exec_cycles for t in times),
+                     gap, profile)
+
+
+def own_slots(arrival, position, start):
+    """Cycle from the unit's start at which the window word that output word j
+    overwrites has arrived."""
+    base_word = (position % 8192) // WORD
+
+    def ready(word):
+        return arrival.get((base_word + word) % 1024, -1000000) - start
+    return ready
+
+
+def ring_writes(arrival, start):
+    """Banks taken by the ring receiver's writes, by cycle from the unit's start."""
+    writes = {}
+    for address, time in arrival.items():
+        cycle = int(time - start)
+        if cycle >= 0:
+            writes.setdefault(cycle, set()).add(address % 4)
+
+    def banks(cycle):
+        return writes.get(cycle, set())
+    return banks
+
+
+def merge_schedule(record, result, words, merge_start, rate, position, structure):
+    """The merge reads the head unit one word a cycle once it is written. A
+    read takes a history port that no other client holds in that cycle, unless
+    the merge takes the word at the write port."""
+    base_word = (position % 8192) // WORD
+    written = [record.exec_start + t + 1 for t in result.word_times]
+    while len(written) < words:
+        written.append(record.exec_done)
+    time = merge_start
+    step = 1.0 / rate
+    for index in range(words):
+        time = max(time + step, written[index] + 1)
+        if structure.shared_banks and not structure.merge_snoop:
+            bank = (base_word + index) % 4
+            while bank in result.bank_log.get(int(time - record.exec_start), ()):
+                time += 1
+    return max(time, record.exec_done + 1)
+
+
+def window_words(arrival, position, start):
+    """Cycle from the unit's start at which history word w (negative, before
+    the unit's first word) is in the lane."""
+    base_word = (position % 8192) // WORD
+
+    def ready(word):
+        return arrival.get((base_word + word) % 1024, -1000000) - start
+    return ready
+
+
+def hop_ring(record, predecessor, unit, position, times, number, units, costs, structure):
+    """Times of the window words at the next lane. Early order: part B in
+    address order, part A as written, offsets. Late order: part A, offsets,
+    part B newest first."""
+    result = record.result
+    base = position % 8192
+    first_word = base // WORD
+    size = unit.size
+    a_words = (base % WORD + size + WORD - 1) // WORD if size else 0
+    a_times = list(result.word_times)
+    while len(a_times) < a_words:
+        a_times.append(result.cycles)
+    a_list = [((first_word + i) % 1024, record.exec_start + a_times[i] + costs.part_a_lag) for i in range(a_words)]
+    if unit.history + size >= 8192:
+        b_addresses = [(first_word + a_words + i) % 1024 for i in range(1024 - a_words)]
+    else:
+        b_addresses = list(range(first_word))
+    inherited = predecessor.arrival if predecessor is not None else {}
+    b_list = [(address, inherited.get(address, record.exec_start)) for address in b_addresses]
+
+    # The next lane takes no window word before its own block is in, and a word on the addresses of
+    # its compressed block only once its decoders have released the history ring.
+    receiver_open = 0
+    block_words = 0
+    receiver_free = 0
+    if number + 1 < len(units):
+        times.append(record)
+        receiver_open = receive_window(number + 1, units, times, costs, structure.lanes)[1]
+        times.pop()
+        following = units[number + 1]
+        receive, literals, release, _ = phase_times(following, costs)
+        if following.kind == "compressed":
+            block_words = (following.block_size + WORD - 1) // WORD
+            receiver_free = receiver_open + literals + release
+
+    late = record.late
+    order = (a_list + list(reversed(b_list))) if late else (b_list + a_list)
+    if structure.own_output_first and not late:
+        order = a_list + list(reversed(b_list))
+    if structure.block_words_last and not late:
+        order = ([entry for entry in order if entry[0] >= block_words]
+                 + [entry for entry in order if entry[0] < block_words])
+    step = 1.0
+    if late:
+        send = max(receiver_open, record.tables_built + costs.export_cycles)
+        step = 1.0 / costs.late_send_rate
+    else:
+        send = max(record.info_known, receiver_open, record.lengths_known,
+                   record.tables_built + costs.export_cycles)
+    record.window_start = send
+    arrival = {}
+    part_a_end = send
+    record.source_wait = 0
+    record.gate_wait = 0
+    for index, (address, available) in enumerate(order):
+        pace = 1.0 / costs.history_send_rate if not late and index < len(b_list) else step
+        record.source_wait += max(0, available - (send + pace))
+        send = max(send + pace, available)
+        if address < block_words and receiver_free > send:
+            record.gate_wait += receiver_free - send
+            send = receiver_free
+        arrival[address] = send + costs.hop
+        if (late and index == len(a_list) - 1) or (not late and index == len(order) - 1):
+            part_a_end = send
+    record.arrival = arrival
+    record.part_a_sent = part_a_end
+    record.send_done = send

@@ -1,0 +1,176 @@
+import argparse
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from engine import Costs, Structure, phase_times, run_stream
+from executor import ExecOptions
+from units import stream_units
+
+GOAL = 7.9
+STREAMS = ("workload", "long_frame")
+
+FULL_WORD = ExecOptions(rtl_segments=False, segments=0, pops_a_cycle=64)
+BYTE_QUEUE = replace(FULL_WORD, short_match_own_cycle=False)
+BYTE_QUEUE_FIXED = replace(BYTE_QUEUE, hold_back_next=True, short_offset=32)
+OVERLAP = Structure(overlap=True, shared_banks=True)
+
+STRUCTURES = [
+    ("P", "present RTL", Structure()),
+    ("A0", "overlapped executors, ring input kept off the banks", Structure(overlap=True)),
+    ("A", "overlapped executors, ring input on the banks", OVERLAP),
+    ("B0", "A, copy engine of any number of segments, short matches in a cycle of their own",
+     replace(OVERLAP, exec_options=FULL_WORD)),
+    ("B", "A, byte-queue copy engine that also joins short matches to the bytes before them",
+     replace(OVERLAP, exec_options=BYTE_QUEUE)),
+    ("C", "B, reads held off the bank of the next write, recent bytes 32 deep",
+     replace(OVERLAP, exec_options=BYTE_QUEUE_FIXED)),
+    ("C1", "C, the merge takes the head unit at the executor's write port",
+     replace(OVERLAP, exec_options=BYTE_QUEUE_FIXED, merge_snoop=True)),
+    ("C2", "C1, the output port reads a unit off the word grid at one word a cycle",
+     replace(OVERLAP, exec_options=BYTE_QUEUE_FIXED, merge_snoop=True, output_rate=1.0)),
+    ("C3", "C2, write queue 12, match queue 16",
+     replace(OVERLAP, merge_snoop=True, output_rate=1.0,
+             exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+    ("C4", "C3, sequences decoder started beside the literals decoder",
+     replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True,
+             exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+    ("C6", "C4, window words on the next lane's compressed block sent last",
+     replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, block_words_last=True,
+             exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+    ("C7", "C4, part A sent first and part B behind it, newest word first",
+     replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, own_output_first=True,
+             exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+    ("C5", "C4 on eight lanes",
+     replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, lanes=8,
+             exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+]
+
+
+def losses(units, result):
+    """Cycles of the checker span above one word a cycle, by frame and by cause."""
+    ideal = sum((u.size + 7) // 8 for u in units)
+    profile = result.profile
+    rows = {
+        "checker cycles": result.checker_cycles,
+        "output words": ideal,
+        "above one word a cycle": result.checker_cycles - ideal,
+    }
+    previous = result.units[0].word_offset
+    for index, unit in enumerate(units):
+        if not unit.last:
+            continue
+        frame = [u for u in units if u.frame == unit.frame]
+        words = sum((u.size + 7) // 8 for u in frame)
+        done = result.units[index].merge_done
+        rows[f"frame {unit.frame} ({len(frame)} units, {sum(u.size for u in frame)} bytes), cycles above words"] = \
+            done - previous - words
+        previous = done
+    lanes = result.lanes
+    for frame in sorted({u.frame for u in units}):
+        inner = [i for i, u in enumerate(units) if u.frame == frame and not u.first and not u.last]
+        if len(inner) < 2:
+            continue
+        times = [result.units[i] for i in inner]
+        count = len(times)
+        size = sum(units[i].size for i in inner) / count
+        held = sum(t.finished - t.receive_start for t in times) / count
+        if lanes * size / held >= 8:
+            continue
+        parts = {
+            "receive": sum(t.receive_done - t.receive_start for t in times) / count,
+            "phase 2": sum(t.decoders_free - t.receive_done for t in times) / count,
+            "window": sum(t.send_done - t.window_start for t in times) / count,
+            "of it waiting for its words": sum(t.source_wait for t in times) / count,
+            "of it waiting for the receiver": sum(t.gate_wait for t in times) / count,
+        }
+        rows[f"frame {frame} inner units, mean {size:.0f} bytes, lane held {held:.0f} cycles, "
+             f"{lanes} lanes give at most {lanes * size / held:.2f} bytes a cycle"] = \
+            ", ".join(f"{k} {v:.0f}" for k, v in parts.items())
+    rows.update({
+        "partial copy cycles": profile["partial"],
+        "bytes short in partial cycles": profile["partial_bytes"],
+        "copy cycles without a byte": profile["idle"],
+        "of those, no record": profile["idle_no_command"],
+        "of those, write queue full": profile["idle_write_full"],
+        "of those, match words not formed or not read": profile["idle_match"],
+        "of those, window word not arrived": profile["idle_window"],
+        "write port cycles waiting for its own slot": profile["write_slot_wait"],
+        "write port cycles lost at a bank": profile["write_lost"],
+        "match reads held back at a bank": profile["read_lost"],
+    })
+    return rows
+
+
+def lane_bound(units, lanes, early_sequences):
+    """Least checker cycles when every unit holds its lane for its receive,
+    its phase 2 and the 1,024 ring beats of a full window, and the merge
+    takes one word a cycle."""
+    costs = Costs()
+    total = 0
+    rows = []
+    for frame in sorted({u.frame for u in units}):
+        members = [u for u in units if u.frame == frame]
+        words = sum((u.size + 7) // 8 for u in members)
+        held = 0
+        for unit in members:
+            receive, literals, release, _ = phase_times(unit, costs)
+            if early_sequences and unit.kind == "compressed":
+                phase = max(literals, costs.literal_header + release)
+            else:
+                phase = literals + release
+            ring = 0 if unit.last else min(1024, (unit.history + unit.size + 7) // 8)
+            held += receive + phase + ring
+        cycles = max(words, held / lanes)
+        rows.append((frame, words, cycles))
+        total += cycles
+    return total, rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+
+    units = {name: stream_units(name) for name in STREAMS}
+    lines = [f"{'structure':<10} {'workload':>9} {'long_frame':>11}  description"]
+    detail = []
+    best = None
+    best_six = None
+    for key, text, structure in STRUCTURES:
+        if arguments.only and key not in arguments.only:
+            continue
+        figures = {}
+        for name in STREAMS:
+            result = run_stream(units[name], replace(structure, name=key))
+            figures[name] = result.rate
+            detail.append(f"{key} {name}: rate {result.rate:.3f}, executor cycles {result.exec_cycles}, "
+                          f"between starts {result.start_gap:.1f}")
+            result.lanes = structure.lanes
+            for label, value in losses(units[name], result).items():
+                detail.append(f"    {label}: {value:.0f}" if isinstance(value, float) else f"    {label}: {value}")
+        lines.append(f"{key:<10} {figures['workload']:>9.3f} {figures['long_frame']:>11.3f}  {text}")
+        low = min(figures.values())
+        if best is None or low > best[1]:
+            best = (key, low, figures)
+        if structure.lanes == 6 and (best_six is None or low > best_six[1]):
+            best_six = (key, low, figures)
+    for lanes, early in ((6, False), (6, True), (8, True)):
+        total, rows = lane_bound(units["workload"], lanes, early)
+        slow = ", ".join(f"frame {f} {c - w:.0f}" for f, w, c in rows if c > w)
+        lines.append(f"lane bound, {lanes} lanes{', early sequences' if early else ''}: workload at most "
+                     f"{sum(u.size for u in units['workload']) / total:.3f} bytes a cycle ({slow} cycles above words)")
+    for label, (key, low, figures) in (("best on six lanes", best_six), ("best", best)):
+        lines.append(f"{label} {key}: workload {figures['workload']:.3f}, long frame {figures['long_frame']:.3f}, "
+                     f"goal {GOAL} on both {'reached' if low >= GOAL else 'not reached'}")
+    text = "\n".join(lines + [""] + detail)
+    print(text)
+    Path(arguments.out).write_text(text + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
