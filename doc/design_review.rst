@@ -185,7 +185,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - L7
      - The proof of the output port's read count found that a ``clear`` in the cycle in which a read is granted lets the returning read wrap ``in_flight`` from 0 to 7, after which the port issues no read until the next ``clear``. The lane clears the port two or more cycles after its last beat, so this needs a read issued after the last beat whose grant waits until the clear.
      - low
-     - None, because no run reaches the case and the frozen RTL changes only for a failing test or report. The probe below watches for it.
-     - ``make output-probe``: no read after the last beat and none open at a clear in the thirteen testbench runs. Not proved.
+     - None needed. The lane enters UNIT_CLOSE only when the port has sent its last beat and, without an error, read every word written, and no other client requests the history ring in UNIT_CLOSE, so an open read is granted there and the clear in the next cycle finds none. The RTL is unchanged.
+     - Proved at lane level by ``lane_output_clear`` in ``make prove-survivors``, with a counterexample on its broken copy in ``make prove-survivors-bad``: in ``zdec_lane``, ``unit_clear`` never meets a granted read of the output port. The decoders, the executor and the ring units are cut, and most of what the proof assumes of them is proved on each unit. The rest is read, chiefly the executor's bound on the words it writes for a unit, and is listed in *Verification*, section Clear of the output port. ``make output-probe`` still counts late and open reads in the thirteen testbench runs.
 
 Findings seen but not worked through, left to the designers: the finalizer's rate on many tiny frames, bank conflicts between literal copy and bitstream refill, balancing the top's clock tree to the lanes' internal latency, and routing demand in the south strip.

@@ -449,22 +449,25 @@ reset block ties ``pclk`` to ``clk``, because nothing of ``pclk`` reaches
 ``core_rst_n``. The memory macros of the
 literals and sequences decoders are black boxes with free outputs, so those
 proofs hold for any table contents. Where a proof needs it, the unit starts
-in reset.
+in reset. ``lane_output_clear`` is bound into the whole lane and is described
+under Clear of the output port.
 Each proof counts cycles of its unit's own clock, so it also holds behind the
 lane's clock gates.
 
 The target prints one line with PASS or FAIL for every property. It fails
-when a proof fails, ends undecided or runs past its limit of 120 s. The 19
-proofs take about 20 s with the run held to 4 cores (two proofs at a time),
-and the longest takes 12 s.
+when a proof fails, ends undecided or runs past its limit of 120 s. On
+commit cd9629a with the checkers of the lane's clear added, the 25 proofs
+took 63 s run one at a time (``SURVIVORS_JOBS=1``, 2 cores), and the
+longest, ``ram_hold``, took 12 s.
 Several checkers also assert the helper invariants that the induction needs
 (for example that a builder out of S_IDLE has its ``build_active`` bit
 set). These are proved with the rest.
 
 ``make prove-survivors-bad`` runs every proof once more on a copy in
 ``build/formal/survivors/bad`` that holds the bad input of the table. Every
-one of the 19 runs ended with a counterexample to the property itself. Where
-a helper invariant would fail first, the bad copy leaves the helper out.
+one of the 25 runs ended with a counterexample to the property itself. Where
+a helper invariant would fail first, the bad copy leaves the helper out. A
+bad copy may edit more than one file.
 
 .. list-table::
    :header-rows: 1
@@ -572,6 +575,47 @@ a helper invariant would fail first, the bad copy leaves the helper out.
      - The executor leaves IDLE, and ``a_valid``, ``b_valid`` and ``done``
        rise, only after a start taken since the last reset edge.
      - IDLE also left on ``seq_valid``
+   * - ``exec_result_hold``
+     - ``zdec_exec``
+     - After a clear or reset edge, ``busy``, ``done``, ``error`` and
+       ``written_words`` are 0. Between such edges ``busy`` rises only at a
+       start, ``done``, ``error``, ``out_size`` and ``written_words`` change
+       only while busy and hold once done, ``error`` never falls,
+       ``written_words`` steps by one, and ``hist_wr_req`` is high only while
+       busy.
+     - queued words also written in FINISHED (found at step 9)
+   * - ``ring_sender_done``
+     - ``zdec_ring_sender``
+     - After a clear or reset edge, ``done`` and ``hist_req`` are 0. ``done``
+       then holds until the next such edge, and ``hist_req`` is low while
+       ``done`` is high.
+     - ``done`` also in TAIL_B (found at step 10)
+   * - ``ring_receiver_hold``
+     - ``zdec_ring_receiver``
+     - After a clear or reset edge, ``handoff_done``, ``killed`` and
+       ``info_valid`` are 0, and then they hold. With one RING_INFO beat a
+       unit, ``base`` holds while ``info_valid`` is high. ``hist_req``
+       implies ``busy``, and no request rises while ``handoff_done`` is high.
+     - ``base`` also loaded by RING_OFFSETS (found at step 3)
+   * - ``lit_decoder_hold``
+     - ``zdec_lit_decoder``, checker ``decoder_hold``
+     - ``busy`` rises only at a start, ``done`` comes once a start and after
+       a busy cycle, and from ``done`` to the next start ``lit_error`` and
+       ``lit_oversized`` do not fall.
+     - IDLE also left on ``first_unit`` (found at step 2)
+   * - ``seq_decoder_hold``
+     - ``zdec_seq_decoder``, checker ``decoder_hold``
+     - ``hist_req`` implies ``busy``, ``done`` comes once a start and after a
+       busy cycle, and ``seq_error`` and ``seq_oversized`` fall only at a
+       start.
+     - ``seq_oversized`` cleared with ``done`` in S_WAIT_STATE (found at step
+       18)
+   * - ``lane_output_clear``
+     - ``zdec_lane``, with the units of Clear of the output port cut
+     - ``unit_clear`` is never high in a cycle in which the output port's
+       history read is granted, nor in one in which the ring sender's is.
+     - ``unit_finished`` without ``output_done``, and the two helpers of
+       UNIT_CLOSE that would fail first removed (found at step 12)
 
 Some proofs assume what the surrounding design gives. The proofs do not
 cover these assumptions:
@@ -622,3 +666,65 @@ or had a read open at a clear, and ``in_flight`` never wrapped. This is a
 simulation of those runs, not a proof. The probe fails on a copy of the
 port that may read one word past the unit (``formats``, 15 or 16 late reads
 in every lane), on which the testbench still passes.
+
+Clear of the output port
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lane_output_clear`` proves the case above at lane level. Its checker is
+bound into ``zdec_lane``, so the lane's own unit sequence drives
+``unit_clear`` and the history arbiter gives the grants. The output port,
+the arbiter, the block writer and the lane's control are the RTL as it is.
+The literals and sequences decoders, the executor, the ring receiver and
+the ring sender are black boxes, and the registers of the block and ring
+input buffers are cut. Their outputs are free inputs, held only to the
+assumptions below, so the proof covers every behaviour of those units that
+meets them. The clock gates are read as always open
+(``formal/survivors/clock_gate_box.sv``), so every unit left runs on one
+clock. This is sound here because the lane's clock domain reads nothing of
+``clk`` but ``reset_n`` once the buffers are cut, and every edge with
+``reset_n`` low is a lane edge. The facts proved on the decoders and the
+executor count their own clock edges. While one of them is busy the lane is
+in UNIT_WORK or UNIT_CLOSE with its gate open, and a clear or reset edge
+clocks the executor, so the lane sees every edge at which their outputs
+change and the facts also hold at its edges. This is read from
+``zdec_lane.sv:546`` to 569.
+
+The checker assumes the following of the cut units. Each is proved on its
+unit by the proof named, except where marked as read.
+
+- Executor: ``exec_result_hold``. Read: its two read ports request only
+  while it is busy, ``written_words`` never wraps past 2,047, and once done
+  without an error it has written at most (``base[2:0]`` + ``out_size`` + 7)
+  / 8 words.
+- Literals decoder: ``lit_decoder_hold``. Read: ``hist_req`` is high only
+  while it is busy.
+- Sequences decoder: ``seq_decoder_hold``. Read: ``busy`` rises only at a
+  start. A proof of this failed in induction on a state in which the copy
+  of the sequences bitstream is still active in S_IDLE, and was not
+  pursued.
+- Ring receiver: ``ring_receiver_hold``. That proof assumes one RING_INFO
+  beat a unit, the single window description of *Sitatunga-ZDEC design
+  plan*, section Ring messages.
+- Ring sender: ``ring_sender_done``. That proof assumes that a read returns
+  in the cycle after its grant (``zdec_lane_arbiter.sv:59``) and that no
+  clear meets one of its granted reads. ``lane_output_clear`` asserts the
+  latter from the sender's facts of the same and the previous cycle, and
+  those rest on the clears of earlier cycles only, so the two proofs hold
+  together by induction on the cycle. This step is read.
+- Block port: the rules of *Interface of zdec*, section Ports of zdec_lane,
+  on the beats that the block writer takes. A beat holds at most 8 bytes,
+  every beat but the last holds 8, the descriptor is constant over a unit,
+  and a pass-through chunk holds at most 8,192 bytes. That the block buffer
+  passes its beats unchanged and in order is read.
+
+With these, the checker proves that the lane enters UNIT_CLOSE only with the
+port's last beat taken and, without an error, every word written for the
+unit read, and that no other client requests the history ring in
+UNIT_CLOSE. A read that is still open is granted in UNIT_CLOSE at the
+latest, and none is issued there, so the clear in the next cycle finds
+``hist_req`` low. A word that holds no byte of the unit can still be read
+after the last beat, in the cycle after it, while that beat waits in the
+port's buffer. The proof is at depth 4 and took 2 s in that run. The
+bad copy removes ``output_done`` from ``unit_finished`` and gives a trace in
+which a pass-through unit is cleared with a history read of the port still
+pending, and the read is granted in the clear cycle.

@@ -15,7 +15,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 names=()
-declare -A depth top options sources edits bad_depth
+declare -A depth top options sources edits bad_depth cells
 
 # $1 name, $2 depth, $3 top, $4 options of read_slang, $5 files from the root
 proof() {
@@ -26,11 +26,19 @@ proof() {
   sources[$1]=$5
 }
 
+# $1 name, $2 instances inside the top whose registers become free inputs.
+# The reader flattens them into cells named after the instance, and a name
+# that matches no cell stops the job.
+cuts() {
+  cells[$1]=$2
+}
+
 # $1 name, $2 file from the root, $3 sed program that breaks the proof,
-# $4 depth of the search for a counterexample, if deeper than the proof's
+# $4 depth of the search for a counterexample, if deeper than the proof's.
+# A second call for the same proof edits one more file.
 breaks() {
-  edits[$1]="$2|$3"
-  bad_depth[$1]=${4:-${depth[$1]}}
+  edits[$1]+="$2|$3"$'\x1f'
+  bad_depth[$1]=${4:-${bad_depth[$1]:-${depth[$1]}}}
 }
 
 # WRITE ONE JOB
@@ -42,7 +50,7 @@ write_job() {
   local name=$1 folder=$2 edited=${3:-} steps=${4:-${depth[$1]}} file list="" names_read=""
   mkdir -p "$folder"
   for file in ${sources[$name]}; do
-    if [ "$file" = "$edited" ]; then
+    if [[ " $edited " == *" $file "* ]]; then
       list+="$folder/edited/$(basename "$file")"$'\n'
     else
       list+="$root/$file"$'\n'
@@ -63,6 +71,10 @@ write_job() {
     if [[ "${options[$name]}" == *--blackboxed-module* ]]; then
       echo "cutpoint -blackbox"
     fi
+    for cell in ${cells[$name]:-}; do
+      echo "select -assert-min 1 ${top[$name]}/c:\$driver\$$cell.*"
+      echo "cutpoint ${top[$name]}/c:\$driver\$$cell.*"
+    done
     echo "prep -top ${top[$name]}"
     echo "memory_map"
     echo
@@ -98,18 +110,22 @@ prove_one() {
 # A broken copy must differ from its source, and sby must find a
 # counterexample, not merely fail to prove.
 break_one() {
-  local name=$1 file=${edits[$1]%%|*} edit=${edits[$1]#*|}
-  local folder=$build/bad/$name
+  local name=$1 folder=$build/bad/$1 entry file edit files=""
   mkdir -p "$folder/edited"
-  sed -e "$edit" "$root/$file" > "$folder/edited/$(basename "$file")"
-  if cmp -s "$root/$file" "$folder/edited/$(basename "$file")"; then
-    printf 'FAIL  %-30s the edit matched nothing in %s\n' "$name" "$file"
-    return 1
-  fi
-  write_job "$name" "$folder" "$file" "${bad_depth[$name]}"
+  while IFS= read -r -d $'\x1f' entry; do
+    file=${entry%%|*}
+    edit=${entry#*|}
+    sed -e "$edit" "$root/$file" > "$folder/edited/$(basename "$file")"
+    if cmp -s "$root/$file" "$folder/edited/$(basename "$file")"; then
+      printf 'FAIL  %-30s the edit matched nothing in %s\n' "$name" "$file"
+      return 1
+    fi
+    files+="${files:+ }$file"
+  done <<< "${edits[$name]}"
+  write_job "$name" "$folder" "$files" "${bad_depth[$name]}"
   run_job "$name" "$folder"
   if [ "$result" = FAIL ]; then
-    printf 'CAUGHT %-29s %4d s  %s\n' "$name" "$elapsed" "$file"
+    printf 'CAUGHT %-29s %4d s  %s\n' "$name" "$elapsed" "$files"
   else
     printf 'MISSED %-29s %4d s  %s, see %s\n' "$name" "$elapsed" "$result" "$folder/$name.log"
   fi
@@ -233,6 +249,52 @@ proof exec_start_reset 6 zdec_exec "--allow-use-before-declare" \
   "rtl/zdec_exec_stream.sv rtl/zdec_exec.sv formal/survivors/exec_start_reset.sv"
 breaks exec_start_reset rtl/zdec_exec.sv \
   's/^          if (start)$/          if (start || seq_valid)/'
+
+# UNITS CUT FROM THE LANE'S PROOF
+# What the lane's proof below assumes of these units, proved on each.
+proof exec_result_hold 6 zdec_exec "--allow-use-before-declare" \
+  "rtl/zdec_exec_stream.sv rtl/zdec_exec.sv formal/survivors/exec_result_hold.sv"
+breaks exec_result_hold rtl/zdec_exec.sv \
+  's/ \&\& state != DRAIN \&\& state != FINISHED \&\& (!hist_wr_req/ \&\& state != DRAIN \&\& (!hist_wr_req/' 10
+
+proof ring_sender_done 6 zdec_ring_sender "" \
+  "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_ring_sender.sv formal/survivors/ring_sender_done.sv"
+breaks ring_sender_done rtl/zdec_ring_sender.sv \
+  's/^  assign done = state == FINISHED \&\& /  assign done = (state == FINISHED || state == TAIL_B) \&\& /' 20
+
+proof ring_receiver_hold 6 zdec_ring_receiver "" \
+  "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv rtl/zdec_ring_receiver.sv formal/survivors/ring_receiver_hold.sv"
+breaks ring_receiver_hold rtl/zdec_ring_receiver.sv \
+  's/^            rep_1 <= ring_data\[13:0\];/            rep_1 <= ring_data[13:0];\n            base <= ring_data[12:0];/' 10
+
+proof lit_decoder_hold 8 zdec_lit_decoder "$boxes" \
+  "rtl/zdec_huf_fse_weights.sv rtl/zdec_huf_stream.sv rtl/zdec_huf_table_builder.sv rtl/zdec_lit_writer.sv rtl/zdec_ram_256x64.sv $models rtl/zdec_lit_decoder.sv formal/survivors/decoder_hold.sv formal/survivors/lit_decoder_hold.sv"
+breaks lit_decoder_hold rtl/zdec_lit_decoder.sv \
+  's/^          if (start) begin$/          if (start || first_unit) begin/'
+
+proof seq_decoder_hold 6 zdec_seq_decoder "$boxes" \
+  "rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv $models rtl/zdec_seq_decoder.sv formal/survivors/decoder_hold.sv formal/survivors/seq_decoder_hold.sv"
+breaks seq_decoder_hold rtl/zdec_seq_decoder.sv \
+  's/^          if (fse_state_ready) begin$/          if (fse_state_ready) begin\n            seq_oversized <= 1'"'"'b0;/' 30
+
+# THE LANE'S CLEAR OF ITS OUTPUT PORT
+# The decoders, the executor and the ring units are black boxes, and the
+# registers of the block and ring input buffers are cut, so all their outputs
+# are free but for the assumptions in the checker. The clock gates are read
+# as open, so every unit left runs on the lane's clock.
+lane_boxes="--blackboxed-module zdec_ram_256x64 --blackboxed-module zdec_ram_256x32"
+for unit in zdec_lit_decoder zdec_seq_decoder zdec_exec zdec_ring_receiver zdec_ring_sender; do
+  lane_boxes+=" --blackboxed-module $unit"
+done
+lane_units="rtl/zdec_huf_fse_weights.sv rtl/zdec_huf_table_builder.sv rtl/zdec_huf_stream.sv rtl/zdec_lit_writer.sv rtl/zdec_lit_decoder.sv rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_seq_decoder.sv rtl/zdec_exec_stream.sv rtl/zdec_exec.sv rtl/zdec_ring_receiver.sv rtl/zdec_ring_sender.sv"
+proof lane_output_clear 4 zdec_lane "$lane_boxes --allow-use-before-declare" \
+  "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv formal/survivors/clock_gate_box.sv $models rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_lane_arbiter.sv rtl/zdec_lane_block_writer.sv $lane_units rtl/zdec_lane_output.sv rtl/zdec_lane.sv formal/survivors/lane_output_clear.sv"
+cuts lane_output_clear "u_block_buffer u_ring_in_buffer"
+breaks lane_output_clear rtl/zdec_lane.sv \
+  's/ \&\& !unit_clear \&\& output_done \&\& send_done/ \&\& !unit_clear \&\& send_done/' 16
+breaks lane_output_clear formal/survivors/lane_output_clear.sv \
+  '/^        assert (final_sent);/d
+/^        assert (unit_error || read_index == words_written);/d'
 
 # RUN
 failed=0
