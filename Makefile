@@ -7,22 +7,88 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include formal/model.mk
 include formal/survivors.mk
+include release.mk
+include model/rate.mk
 
 SIGNOFF := signoff
 JOBS ?= 4
 
-.PHONY: ci test-model bench-signoff early-signoff signoff exec-queue-long rate-profile output-probe
+.PHONY: ci test-model bench-signoff bench-signoff-top bench-signoff-lane early-signoff early-signoff-lane \
+	early-signoff-top signoff exec-queue-long rate-profile output-probe
 
 # CI
-ci: test-model bench-signoff prove-survivors prove-survivors-bad ci-flow early-signoff
+# Three groups run side by side, with the cores shared out among them: the
+# top's sign-off run, the lane's followed by the top's early run, and the
+# rest one after another. Each step writes build/ci/STEP.log and its verdict
+# to build/ci/STEP.status. A failed step does not stop the others, and ci
+# fails at the end if any step failed or left no verdict.
+CORES ?= $(shell nproc)
+CI_TOP_JOBS := $(shell echo $$(( ($(CORES) * 9 + 19) / 20 )))
+CI_LANE_JOBS := $(shell echo $$(( ($(CORES) + 2) / 3 )))
+CI_REST_JOBS := $(shell echo $$(( $(CORES) - $(CI_TOP_JOBS) - $(CI_LANE_JOBS) )))
+ifeq ($(filter-out -% 0,$(CI_REST_JOBS)),)
+CI_REST_JOBS := 1
+endif
+CI_LOG := build/ci
+CI_STEPS := bench-signoff-top bench-signoff-lane test-model test-release prove-survivors prove-survivors-bad \
+	ci-flow early-signoff-lane early-signoff-top
+
+ci_flags_bench-signoff-top = JOBS=$(CI_TOP_JOBS)
+ci_flags_bench-signoff-lane = JOBS=$(CI_LANE_JOBS)
+ci_flags_prove-survivors = SURVIVORS_JOBS=$(CI_REST_JOBS)
+ci_flags_prove-survivors-bad = SURVIVORS_JOBS=$(CI_REST_JOBS)
+ci_flags_ci-flow = THREADS=$(CI_REST_JOBS)
+ci_flags_early-signoff-lane = JOBS=$(CI_REST_JOBS)
+ci_flags_early-signoff-top = JOBS=$(CI_LANE_JOBS)
+
+ci:
+	rm -rf $(CI_LOG)
+	mkdir -p $(CI_LOG)
+	@echo "ci: $(CORES) cores, top $(CI_TOP_JOBS), lane $(CI_LANE_JOBS), other steps $(CI_REST_JOBS)"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 3 $(addprefix ci-step-,$(CI_STEPS)) CORES=$(CORES)
+	@grep -h '^SIGNOFF ' $(CI_LOG)/*.log || true
+	@status=0; \
+	for step in $(CI_STEPS); do \
+		verdict=$$(cat $(CI_LOG)/$$step.status 2>/dev/null || echo "no verdict"); \
+		printf '%-22s %s\n' "$$step" "$$verdict"; \
+		case "$$verdict" in passed*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+# The rest run in this order, so that they keep to their share of the cores.
+# The top's early run waits for ci-flow too, so that no two steps build the
+# platform at once.
+ci-step-test-release: ci-step-test-model
+ci-step-prove-survivors: ci-step-test-release
+ci-step-prove-survivors-bad: ci-step-prove-survivors
+ci-step-ci-flow: ci-step-prove-survivors-bad
+ci-step-early-signoff-lane: ci-step-ci-flow
+ci-step-early-signoff-top: ci-step-bench-signoff-lane ci-step-ci-flow
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@echo "ci: $* started at $$(date -u +%T)"
+	@start=$$(date +%s); \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j1 $* $(ci_flags_$*) > $(CI_LOG)/$*.log 2>&1; then \
+		echo "passed in $$(( $$(date +%s) - start )) s" > $(CI_LOG)/$*.status; \
+		echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOG)/$*.log" > $(CI_LOG)/$*.status; \
+		echo "ci: $* FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOG)/$*.log"; \
+		tail -n 20 $(CI_LOG)/$*.log; \
+	fi
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
 # The testbench, its design rules, coverage, mutants and the lock at both
 # levels.
-bench-signoff:
+bench-signoff: bench-signoff-top bench-signoff-lane
+
+bench-signoff-top:
 	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec
+
+bench-signoff-lane:
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_zdec_lane
 
 # The executor's phase 4 bound with long matches of 96 to 112 bytes. It is
@@ -69,8 +135,12 @@ rate-profile: $(SIM_MODELS)
 	done
 
 # Constraints and taps of both levels before routing.
-early-signoff: global-place-lane synth-top
+early-signoff: early-signoff-lane early-signoff-top
+
+early-signoff-lane: global-place-lane
 	$(SIGNOFF) run signoff/zdec_lane.toml -j $(JOBS) --early $(LANE)/4_global_place.def
+
+early-signoff-top: synth-top
 	$(SIGNOFF) run signoff/zdec.toml -j $(JOBS) --early $(TOP)/1_synth/zdec.v
 
 # WHOLE SIGN-OFF
