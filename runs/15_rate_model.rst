@@ -1,9 +1,9 @@
 Rate model of the executor chain
 ================================
 
-We built a cycle model of the lanes' executors, the ring hop, the handoff between the units of a chain, the in-order merge and the checker, and calibrated it on the RTL of commit 04d50f3. It is driven by the real sequences of every unit of ``workload`` and ``long_frame``, which the model's own Zstandard decoder (``model/zstd_decode.py``) recovers from the input beats of ``tests/cases``. We then ran changed structures on the same streams. No structure within the fixed parts (the 64-bit ring, one 8-byte checker, four 256x64 banks for each buffer) reaches 7.9 bytes a cycle on both streams. The best six-lane structure gives 7.999 on the long frame and 7.638 on the workload.
+We built a cycle model of the lanes' executors, the ring hop, the handoff between the units of a chain, the in-order merge and the checker, and calibrated it on the RTL of commit 04d50f3. It is driven by the real sequences of every unit of ``workload`` and ``long_frame``, which the model's own Zstandard decoder (``model/zstd_decode.py``) recovers from the input beats of ``tests/cases``. We then ran changed structures on the same streams. None of the structures we modelled within the fixed parts (the 64-bit ring, one 8-byte checker, four 256x64 banks for each buffer) reaches 7.9 bytes a cycle on both streams. The best six-lane structure (C9, the lane released before its window is forwarded and the window forwarded cut through) gives 7.999 on the long frame and 7.835 on the workload.
 
-``make rate-model`` runs the calibration gate and then the structures (about 100 s, one core). ``make rate-model-bad`` runs the gate with the handoff 55 cycles too long and succeeds only when the gate fails. Both targets are in ``model/rate.mk``. ``make rate-trace`` runs both testbench runs with a monitor (``model/rate/lane_trace.sv``) that prints the cycle of every step of every lane unit and of the merge, and ``model/rate/fit.py`` fits the lane costs below to it. Both runs ended with BENCH PASS and the figures of the profile.
+``make rate-model`` runs the calibration gate and then the structures (about 140 s, one core). ``make rate-model-bad`` runs the gate with the handoff 55 cycles too long and succeeds only when the gate fails. Both targets are in ``model/rate.mk``. ``make rate-trace`` runs both testbench runs with a monitor (``model/rate/lane_trace.sv``) that prints the cycle of every step of every lane unit and of the merge, and ``model/rate/fit.py`` fits the lane costs below to it. Both runs ended with BENCH PASS and the figures of the profile.
 
 The model
 ---------
@@ -108,7 +108,7 @@ The copy cycles agree as well. On the long frame the RTL has 116,688 full, 23,67
 Structures
 ----------
 
-Each structure is a set of model options. A0 and A resolve the repeat offsets in the sequences decoder (one record a cycle in a second pass), send a unit's final offsets behind its entropy state, and start the successor's executor as soon as its own records are resolved. The successor's output word waits for the window word of its own slot, and a match waits for its source bytes to arrive over the ring, so a match into the predecessor's tail stalls until the predecessor has written and sent it. From A on, the ring receiver's writes take bank ports of the running unit, and the merge's reads do until C1.
+Each structure is a set of model options. A0 and A resolve the repeat offsets in the sequences decoder (one record a cycle in a second pass), send a unit's final offsets behind its entropy state, and start the successor's executor as soon as its own records are resolved. The successor's output word waits for the window word of its own slot, and a match waits for its source bytes to arrive over the ring, so a match into the predecessor's tail stalls until the predecessor has written and sent it. From A on, the ring receiver's writes take bank ports of the running unit, and the merge's reads do until C1. C8 and C9 were run with ``make rate-model`` on the model over commit 488e189, which gave the calibration and every other row of the table unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,12 @@ Each structure is a set of model options. A0 and A resolve the repeat offsets in
    * - C7, C4 with part A sent first and part B behind it, newest word first
      - 6.513
      - 7.999
+   * - C8, C4 with the lane released before its window is forwarded, the executor waiting for the end of that forward
+     - 7.680
+     - 7.999
+   * - C9, C8 with every window word forwarded as soon as it is in the lane
+     - 7.835
+     - 7.999
    * - C5, C4 on eight lanes
      - 7.857
      - 7.999
@@ -163,83 +169,129 @@ Notes on the steps:
 - With ring input, executor writes, match reads and merge reads on the same four ports, the merge reads cost 992 cycles on the long frame and 4,795 on the workload (C to C1). Taking the head unit from the write port, as the ring sender already does, removes that.
 - The long frame's last loss in C3 is its first unit, whose executor runs at the sequences decoder's pace of one record every two cycles (988 cycles above one word a cycle). C4 starts the sequences decoder with the literals decoder, and the long frame then stays within 17 cycles of the checker's bound (131,089 against 131,072 words).
 - Sending the window words on the next lane's compressed block last (C6) holds back the words that the successor's own slots need and is worse on both streams. Sending part A first (C7) makes the successor's matches into the older window wait and costs the workload 1.1.
+- Phase 2 uses the history ring. The block writer stores the compressed block in it and the literals and sequences decoders read it from there (the design plan, sections Lane phases and Buffer ownership), and both come before the ring sender in the bank order (section Memories and word layouts). In C8 the forward of the old window therefore shares the four banks with the next unit's receive and phase 2. The model holds each block write until the forward has read that word, and slows the forward by the bank cycles that the block writer and phase 2 take from it. Ring input to the lane waits in the same way for the slots that the old forward has not read.
+- C8 gains only 0.04 on the workload. The lane is now held by the executor instead of the window, and in a chain of small blocks the executor waits for the same window: a unit of frame 5 still holds its lane for 1,481 cycles of execution and merge, for 256 words. The executor never waited for the end of the old forward, so the slot-wise rule (C8s and C9s in the run) gives the same figures.
+- The ring is a chain of point-to-point links. The top level (``zdec``) connects each lane's ring output to the next lane's ring input, one 64-bit link (with its beat kind, valid and ready) for each hop and lane 5 back to lane 0. C9 keeps one beat a cycle on each link. A lane forwards its own words as they are written, ahead of inherited words when both are ready, and inherited words as they arrive. An inherited word is dropped once its slot has been written again or once the decoded length shows that it will be, and until then it takes a beat. The forward starts when the next lane has its block, not after the unit's own phase 2, and shares the link with the entropy state (one beat in four while the tables are read out).
+- Two rules carry the gain of C9. First, a word on the next lane's compressed block, or on a slot that the next lane has not yet forwarded, waits aside instead of stopping the link, so the receiver must tell the sender which words it can take. Second, the window does not wait behind the entropy state. In our first versions of C9, without these rules, cut-through forwarding was no better than C8.
 
 The best structure and its bound
 --------------------------------
 
-The best six-lane structure is C4, with 7.638 on the workload and 7.999 on the long frame. The long frame is at the checker's 8 bytes a cycle. The workload is 6,204 cycles above one word a cycle (137,814 checker cycles for 131,610 words), and all but about 70 of them are in three frames of small blocks.
+The best six-lane structure is C9, with 7.835 on the workload and 7.999 on the long frame. The long frame is at the checker's 8 bytes a cycle, as in C4. The workload is 2,734 cycles above one word a cycle (134,344 checker cycles for 131,610 words), and all but 55 of them are in frames 5 and 6.
 
 .. list-table::
    :header-rows: 1
 
-   * - Frame (C4)
+   * - Frame
      - Units
      - Bytes
-     - Cycles above words
+     - C4
+     - C8
+     - C9
    * - 5
      - 10
      - 20,480
      - 1,598
+     - 1,532
+     - 542
    * - 6
      - 32
      - 134,022
      - 4,069
+     - 3,373
+     - 2,137
    * - 2
      - 16
      - 76,009
      - 469
+     - 470
+     - 8
    * - the other nine
      - 115
      - 822,083
      - 70
+     - 68
+     - 47
 
-These frames are bound by lane occupancy. A unit holds its lane from its block until its handoff is sent, and the handoff carries the whole window, up to 1,024 beats of the ring, after the entropy state. The structure run prints the mean of the inner units of each frame that falls short.
+The figures are cycles above one word a cycle. In C4 these frames are bound by the window hop, because a unit holds its lane until its whole window has gone over the ring, and the hops of a chain of small blocks do not overlap. The structure run prints the mean of the inner units of each frame that falls short.
 
 .. list-table::
    :header-rows: 1
 
-   * - Frame (C4)
+   * - Frame
+     - Structure
      - Mean unit
      - Lane held
      - Receive
      - Phase 2
+     - Execute and merge
      - Window sent
      - of it waiting for its words
      - of it waiting for the receiver
-     - Six lanes give at most
    * - 5
+     - C4
      - 2,048
      - 3,030
      - 51
      - 1,305
+     -
      - 1,568
      - 286
      - 295
-     - 4.06
+   * - 5
+     - C9
+     - 2,048
+     - 2,366
+     - 51
+     - 1,305
+     - 1,011
+     - 1,668
+     - 430
+     - 0
    * - 6
+     - C4
      - 4,291
      - 3,769
      - 97
      - 1,452
+     -
      - 2,167
      - 1,035
      - 95
-     - 6.83
-   * - 2
-     - 4,815
-     - 3,807
-     - 107
-     - 1,304
-     - 1,970
-     - 814
-     - 96
-     - 7.59
+   * - 6
+     - C9
+     - 4,291
+     - 3,422
+     - 136
+     - 1,452
+     - 1,833
+     - 2,812
+     - 1,643
+     - 0
 
-The window takes longer than its 1,024 beats because the newest words of a unit's part B are its predecessor's part A, which arrive only at the end of the predecessor's hop, so the hops of a chain of small blocks do not overlap. The receiver adds its own wait, since a window word on the addresses of its compressed block waits until its decoders have released the history ring.
+In C9 the window no longer holds the lane, but the lane is held until the merge has taken the unit, and the executor of a small block waits for window words that come through every lane before it. The merge waits behind such an executor for 446 cycles in frame 5 and 1,900 in frame 6, and behind phase 2 for only 97 and 84. The executors of the workload are idle for 245,886 cycles waiting for a window word.
 
-A count that leaves out the executor, the merge and the order on the ring gives the room that is left. With every unit holding its lane only for its receive, its phase 2 and one beat for each window word, and the merge at one word a cycle, the workload reaches at most 7.904 bytes a cycle on six lanes with the present phase 2 (frame 5 alone 1,555 cycles above its words), 7.935 with the sequences decoder started beside the literals decoder, and 7.989 on eight lanes. So the lanes' front end alone leaves almost no margin at 7.9 on six lanes, and C4 loses the rest in the serial window hops of frames 5, 6 and 2, 6,136 of its 6,204 cycles. Reaching 7.9 on the workload needs, beyond C4, a handoff of small blocks whose window neither holds the lane nor waits for the predecessor's whole hop. The two orders of the window that we tried (C6 and C7) are both worse, and a lane released before its window is forwarded was not modelled.
+The run prints these idealised bounds of the workload, in bytes a cycle on six lanes.
 
-Eight lanes (C5) give 7.857 on the workload, with 1,005 cycles lost in frame 5 and 1,302 in frame 6. That needs 104 macros and a new floorplan.
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Present phase 2
+     - Sequences decoder started early
+   * - lane held for receive, phase 2 and one beat a window word
+     - 7.904
+     - 7.935 (7.989 on eight lanes)
+   * - lane held for receive and phase 2
+     - 7.981
+     - 7.998
+   * - lane held from receive until merged, executor and merge at one word a cycle, window free
+     -
+     - 7.966
+
+The last count is the one that applies once the window has left the lane's occupancy, and it gives 8.000 on the long frame. C9 is 0.13 below it on the workload, and the difference is the window's late arrival at the executors of frames 5 and 6. Reaching 7.9 on the workload needs, beyond C9, the window words of a small block at its executor sooner than the relay through the lanes before it delivers them, and no such structure was modelled.
+
+Eight lanes (C5, on C4) give 7.857 on the workload, with 1,005 cycles lost in frame 5 and 1,302 in frame 6. That needs 104 macros and a new floorplan.
 
 Not modelled
 ------------
@@ -248,5 +300,8 @@ Not modelled
 - The ring sender's part B reads at the banks (taken as a rate), and the ring receiver's writes during a unit of the present structure.
 - Kill, abort and pass-through units, the APB side and output back-pressure (the two runs have none).
 - Whether the structures close timing. A third copy segment missed the clock by 39 ps in an earlier attempt (the design plan, section Lane top, executor and ring), and the byte-queue engine, the 32-byte recent register and the resolve pass in the sequences decoder were not synthesized.
-- The resolve pass and its cost of one record a cycle, the recent bytes of a successor's first short matches in A to C6, and the cost of starting the sequences decoder early (C4), which would share the history ring with the literals decoder.
+- The resolve pass and its cost of one record a cycle, the recent bytes of a successor's first short matches in A to C9, and the cost of starting the sequences decoder early (C4), which would share the history ring with the literals decoder.
+- In C8 and C9, phase 2's reads of the history ring, which are taken as a rate (two reads for each word of the compressed block over phase 2, one in four on the forward's bank), and the block writer's writes, taken at one in four. The overlap is placed as if the next unit's receive started when the lane is released.
+- The ring input and the executor of the lane's next unit against the bank of the old forward. Both are counted but not charged, and neither met it on either stream.
+- In C9, the receiver's signal to the sender of the words that it can take, the read-modify-write of a first word that an inherited word and the unit's own output share, and the entropy state that a raw or RLE unit keeps in its history ring.
 - Phase 2 is fitted, not modelled from the decoders. The fit was made on the same two runs that it reproduces.

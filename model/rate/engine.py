@@ -53,6 +53,9 @@ class Structure:
     early_sequences: bool = False     # sequences decoder starts beside the literals decoder
     block_words_last: bool = False    # window words on the next lane's compressed block go last
     own_output_first: bool = False    # part A first, then part B newest first
+    early_release: bool = False       # lane released before its window is forwarded
+    slot_release: bool = False        # executor waits for the old forward slot by slot, not for its end
+    cut_through: bool = False         # window words forwarded in the order they are in the lane
     costs: Costs = field(default_factory=Costs)
 
 
@@ -82,6 +85,15 @@ class UnitTimes:
     source_wait: float = 0
     gate_wait: float = 0
     arrival: dict = field(default_factory=dict)
+    lane_free: float = 0
+    read_times: dict = field(default_factory=dict)    # forward read of every window word, by address
+    read_banks: dict = field(default_factory=dict)    # bank of the forward read, by cycle
+    block_wait: float = 0
+    forward_wait: float = 0
+    forward_lost: float = 0
+    state_lost: float = 0
+    ring_meets: int = 0
+    exec_meets: int = 0
 
 
 @dataclass
@@ -110,14 +122,23 @@ def phase_times(unit, costs):
     return receive, literals, release, build
 
 
-def receive_window(number, units, times, costs, lanes=LANES):
+def receive_window(number, units, times, costs, lanes=LANES, early_release=False):
     start = 0.0
     if number:
         start = times[number - 1].receive_done + 1
     if number >= lanes:
-        start = max(start, times[number - lanes].finished + costs.lane_clear)
+        start = max(start, times[number - lanes].lane_free + costs.lane_clear)
     receive = costs.receive_fixed + costs.receive_per_byte * units[number].block_size
-    return start, start + receive
+    done = start + receive
+    unit = units[number]
+    if early_release and number >= lanes and unit.kind == "compressed":
+        # The block writer must not overwrite a word of the old window before the forward has read it.
+        old = times[number - lanes].read_times
+        beat = start + costs.receive_fixed
+        for word in range((unit.block_size + WORD - 1) // WORD):
+            beat = max(beat + 1, old.get(word, -1000000) + 1)
+        done = max(done, beat)
+    return start, done
 
 
 def run_stream(units, structure):
@@ -131,7 +152,8 @@ def run_stream(units, structure):
 
         # LANE AND BLOCK PORT
         record.receive_start, record.receive_done = receive_window(number, units, times, costs,
-                                                                            structure.lanes)
+                                                                    structure.lanes, structure.early_release)
+        record.block_wait = record.receive_done - record.receive_start - receive
         record.literals_done = record.receive_done + literals
         record.decoders_free = record.literals_done + release
         sequences_start = record.literals_done + 1
@@ -162,6 +184,10 @@ def run_stream(units, structure):
             handoff = max(predecessor.exec_done + costs.handoff, predecessor.part_a_sent + costs.hop)
             record.handoff = handoff
             ready = max(ready, handoff)
+        old = times[number - structure.lanes] if number >= structure.lanes else None
+        if structure.early_release and old is not None and not structure.slot_release:
+            record.forward_wait = max(0, old.send_done + 1 - ready)
+            ready = max(ready, old.send_done + 1)
         record.exec_start = ready + costs.start
         record.info_known = record.decoders_free
         if predecessor is not None:
@@ -192,7 +218,8 @@ def run_stream(units, structure):
         if predecessor is not None:
             window_ready = window_words(predecessor.arrival, position, record.exec_start)
             if structure.overlap:
-                slot_ready = own_slots(predecessor.arrival, position, record.exec_start)
+                old_reads = old.read_times if structure.slot_release and old is not None else {}
+                slot_ready = own_slots(predecessor.arrival, position, record.exec_start, old_reads)
             if structure.shared_banks:
                 other_banks = ring_writes(predecessor.arrival, record.exec_start)
         sequences = [(ll, ml, offset) for ll, ml, offset, _ in unit.sequences]
@@ -203,13 +230,6 @@ def run_stream(units, structure):
         record.result = result
         record.exec_cycles = result.cycles
         record.exec_done = record.exec_start + result.cycles
-
-        # RING HOP TO THE NEXT LANE
-        record.arrival = {}
-        record.part_a_sent = record.exec_done
-        record.send_done = record.exec_done
-        if not unit.last:
-            hop_ring(record, predecessor, unit, position, times, number, units, costs, structure)
 
         # MERGE
         words = (position % WORD + unit.size + WORD - 1) // WORD if unit.size else 1
@@ -229,8 +249,21 @@ def run_stream(units, structure):
             record.merge_done = record.exec_done + max(costs.output_lag, (words - during) / rate)
         else:
             record.merge_done = merge_start + words / rate
+
+        # RING HOP TO THE NEXT LANE
+        record.arrival = {}
+        record.part_a_sent = record.exec_done
+        record.send_done = record.exec_done
+        record.lane_free = max(record.merge_done, record.exec_done) + 1
+        if not unit.last:
+            hop_ring(record, predecessor, unit, position, times, number, units, costs, structure)
+
         record.word_offset = first_word
         record.finished = max(record.merge_done, record.send_done, record.exec_done) + 1
+        if not structure.early_release:
+            record.lane_free = record.finished
+        if structure.slot_release and old is not None:
+            record.exec_meets = bank_meets(old.read_banks, result.bank_log, record.exec_start)
         times.append(record)
 
     data = [(u, t) for u, t in zip(units, times) if u.size]
@@ -248,14 +281,27 @@ def run_stream(units, structure):
                      gap, profile)
 
 
-def own_slots(arrival, position, start):
+def own_slots(arrival, position, start, old_reads=None):
     """Cycle from the unit's start at which the window word that output word j
-    overwrites has arrived."""
+    overwrites has arrived, and the forward of the lane's previous unit has
+    read the slot."""
     base_word = (position % 8192) // WORD
+    old_reads = old_reads or {}
 
     def ready(word):
-        return arrival.get((base_word + word) % 1024, -1000000) - start
+        slot = (base_word + word) % 1024
+        return max(arrival.get(slot, -1000000), old_reads.get(slot, -1000000) + 1) - start
     return ready
+
+
+def bank_meets(read_banks, bank_log, start):
+    """Cycles in which the executor took the bank that the old forward reads.
+    The forward is lower in the bank order, so each is a cycle it would lose."""
+    count = 0
+    for cycle, bank in read_banks.items():
+        if bank in bank_log.get(int(cycle - start), ()):
+            count += 1
+    return count
 
 
 def ring_writes(arrival, start):
@@ -290,6 +336,39 @@ def merge_schedule(record, result, words, merge_start, rate, position, structure
     return max(time, record.exec_done + 1)
 
 
+def cut_through_order(own, inherited, replaced, start, size_known):
+    """Link order when every word goes on as soon as it is in the lane. The
+    unit's own words go first when both are ready. An inherited word is
+    dropped once its slot is written again, or once the unit's length shows
+    that it will be."""
+    own = sorted(own, key=lambda entry: entry[1])
+    inherited = sorted(inherited, key=lambda entry: entry[1])
+    order = []
+    send = start
+    mine = 0
+    theirs = 0
+    while mine < len(own) or theirs < len(inherited):
+        own_time = max(send + own[mine][2], own[mine][1]) if mine < len(own) else None
+        while theirs < len(inherited):
+            entry = inherited[theirs]
+            candidate = max(send + entry[2], entry[1])
+            if entry[0] not in replaced or (replaced[entry[0]] > candidate and size_known > candidate):
+                break
+            theirs += 1
+        other_time = max(send + inherited[theirs][2], inherited[theirs][1]) if theirs < len(inherited) else None
+        if own_time is None and other_time is None:
+            break
+        if other_time is None or (own_time is not None and own_time <= other_time):
+            order.append(own[mine])
+            send = own_time
+            mine += 1
+        else:
+            order.append(inherited[theirs])
+            send = other_time
+            theirs += 1
+    return order
+
+
 def window_words(arrival, position, start):
     """Cycle from the unit's start at which history word w (negative, before
     the unit's first word) is in the lane."""
@@ -318,6 +397,10 @@ def hop_ring(record, predecessor, unit, position, times, number, units, costs, s
     else:
         b_addresses = list(range(first_word))
     inherited = predecessor.arrival if predecessor is not None else {}
+    if structure.cut_through:
+        # Every inherited word is passed on once it has arrived, since the lane does not know which of
+        # them its own output will replace until its sequences are decoded.
+        b_addresses = sorted(inherited)
     b_list = [(address, inherited.get(address, record.exec_start)) for address in b_addresses]
 
     # The next lane takes no window word before its own block is in, and a word on the addresses of
@@ -327,7 +410,8 @@ def hop_ring(record, predecessor, unit, position, times, number, units, costs, s
     receiver_free = 0
     if number + 1 < len(units):
         times.append(record)
-        receiver_open = receive_window(number + 1, units, times, costs, structure.lanes)[1]
+        receiver_open = receive_window(number + 1, units, times, costs, structure.lanes,
+                                       structure.early_release)[1]
         times.pop()
         following = units[number + 1]
         receive, literals, release, _ = phase_times(following, costs)
@@ -335,35 +419,118 @@ def hop_ring(record, predecessor, unit, position, times, number, units, costs, s
             block_words = (following.block_size + WORD - 1) // WORD
             receiver_free = receiver_open + literals + release
 
+    # Behind an early release the next lane may still be forwarding the window of its previous unit.
+    # A ring word waits at the receiver until that forward has read its slot.
+    behind = {}
+    behind_banks = {}
+    if structure.early_release and number + 1 >= structure.lanes and number + 1 < len(units):
+        behind = times[number + 1 - structure.lanes].read_times
+        behind_banks = times[number + 1 - structure.lanes].read_banks
+
     late = record.late
-    order = (a_list + list(reversed(b_list))) if late else (b_list + a_list)
+    history_pace = 1.0 / costs.history_send_rate
+    step = 1.0
+    if late:
+        step = 1.0 / costs.late_send_rate
+        history_pace = step
+    b_entries = [(address, available, history_pace, False) for address, available in b_list]
+    a_entries = [(address, available, step, True) for address, available in a_list]
+    order = (a_entries + list(reversed(b_entries))) if late else (b_entries + a_entries)
     if structure.own_output_first and not late:
-        order = a_list + list(reversed(b_list))
+        order = a_entries + list(reversed(b_entries))
     if structure.block_words_last and not late:
         order = ([entry for entry in order if entry[0] >= block_words]
                  + [entry for entry in order if entry[0] < block_words])
-    step = 1.0
+    if not structure.cut_through:
+        # the paces go by place in the order, as calibrated
+        order = [(address, available, history_pace if not late and index < len(b_entries) else step, own)
+                 for index, (address, available, _, own) in enumerate(order)]
+    last_a = len(order) - 1
     if late:
+        last_a = max((index for index, entry in enumerate(order) if entry[3]), default=-1)
+    if structure.cut_through:
+        send = receiver_open
+    elif late:
         send = max(receiver_open, record.tables_built + costs.export_cycles)
-        step = 1.0 / costs.late_send_rate
     else:
         send = max(record.info_known, receiver_open, record.lengths_known,
                    record.tables_built + costs.export_cycles)
+    replaced = {address: available for address, available in a_list}
+
+    # Phase 2 and the block writer are ahead of the forward in the bank order. Their reads are taken
+    # as a rate, two for every word of the compressed block over phase 2, and each takes the
+    # forward's bank one cycle in four. Cut through, the forward also meets its own unit's phase 2.
+    busy = []
+    if structure.cut_through and unit.kind == "compressed":
+        receive, literals, release, _ = phase_times(unit, costs)
+        words = (unit.block_size + WORD - 1) // WORD
+        busy.append((record.receive_done, record.decoders_free,
+                     0.25 * min(1.0, 2 * words / max(1.0, record.decoders_free - record.receive_done))))
+    if structure.early_release and number + structure.lanes < len(units):
+        upcoming = units[number + structure.lanes]
+        if upcoming.kind == "compressed":
+            receive, literals, release, _ = phase_times(upcoming, costs)
+            begin = record.lane_free + costs.lane_clear
+            words = (upcoming.block_size + WORD - 1) // WORD
+            busy += [(begin, begin + receive, 0.25),
+                     (begin + receive, begin + receive + literals + release,
+                      0.25 * min(1.0, 2 * words / max(1.0, literals + release)))]
+
+    # Cut through, the window words share the link with the entropy state, which is packed four
+    # table entries to a beat and read out one entry a cycle.
+    shared = []
+    if structure.cut_through:
+        shared = [(record.tables_built, record.tables_built + costs.export_cycles, 0.25)]
+
     record.window_start = send
+    record.state_lost = 0
     arrival = {}
     part_a_end = send
     record.source_wait = 0
     record.gate_wait = 0
-    for index, (address, available) in enumerate(order):
-        pace = 1.0 / costs.history_send_rate if not late and index < len(b_list) else step
+    record.forward_lost = 0
+    record.ring_meets = 0
+    reads = {}
+    read_banks = {}
+    if structure.cut_through:
+        # The receiver tells the sender which of its words it can take now, so a word on the next
+        # lane's compressed block or on a slot not yet forwarded from there waits aside.
+        def gate(entry):
+            address, available, pace, own = entry
+            if address < block_words:
+                available = max(available, receiver_free)
+            if address in behind:
+                available = max(available, behind[address] + 1 - costs.hop)
+            return address, available, pace, own
+        a_entries = [gate(entry) for entry in a_entries]
+        b_entries = [gate(entry) for entry in b_entries]
+        order = cut_through_order(a_entries, b_entries, replaced, send, record.lengths_known)
+    for index, (address, available, pace, own) in enumerate(order):
+        for begin, end, share in busy:
+            if begin <= send < end:
+                record.forward_lost += pace * share / (1 - share)
+                pace = pace / (1 - share)
+        for begin, end, share in shared:
+            if begin <= send < end:
+                record.state_lost += pace * share / (1 - share)
+                pace = pace / (1 - share)
         record.source_wait += max(0, available - (send + pace))
         send = max(send + pace, available)
         if address < block_words and receiver_free > send:
             record.gate_wait += receiver_free - send
             send = receiver_free
+        if address in behind and behind[address] + 1 > send + costs.hop:
+            record.gate_wait += behind[address] + 1 - costs.hop - send
+            send = behind[address] + 1 - costs.hop
+        if behind_banks.get(int(send + costs.hop)) == address % 4:
+            record.ring_meets += 1
+        reads[address] = send
+        read_banks[int(send)] = address % 4
         arrival[address] = send + costs.hop
-        if (late and index == len(a_list) - 1) or (not late and index == len(order) - 1):
+        if index == last_a:
             part_a_end = send
     record.arrival = arrival
+    record.read_times = reads
+    record.read_banks = read_banks
     record.part_a_sent = part_a_end
     record.send_done = send

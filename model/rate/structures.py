@@ -16,6 +16,8 @@ FULL_WORD = ExecOptions(rtl_segments=False, segments=0, pops_a_cycle=64)
 BYTE_QUEUE = replace(FULL_WORD, short_match_own_cycle=False)
 BYTE_QUEUE_FIXED = replace(BYTE_QUEUE, hold_back_next=True, short_offset=32)
 OVERLAP = Structure(overlap=True, shared_banks=True)
+BEST = replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True,
+               exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))
 
 STRUCTURES = [
     ("P", "present RTL", Structure()),
@@ -43,6 +45,14 @@ STRUCTURES = [
     ("C7", "C4, part A sent first and part B behind it, newest word first",
      replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, own_output_first=True,
              exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
+    ("C8", "C4, lane released before its window is forwarded, executor waits for the old forward",
+     replace(BEST, early_release=True)),
+    ("C8s", "C8, executor waits slot by slot for the old forward",
+     replace(BEST, early_release=True, slot_release=True)),
+    ("C9", "C8, window words forwarded as they are in the lane",
+     replace(BEST, early_release=True, cut_through=True)),
+    ("C9s", "C9, executor waits slot by slot for the old forward",
+     replace(BEST, early_release=True, slot_release=True, cut_through=True)),
     ("C5", "C4 on eight lanes",
      replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, lanes=8,
              exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
@@ -69,6 +79,23 @@ def losses(units, result):
             done - previous - words
         previous = done
     lanes = result.lanes
+
+    # MERGE WAITS BY CAUSE
+    for frame in sorted({u.frame for u in units}):
+        members = [i for i, u in enumerate(units) if u.frame == frame and not u.first]
+        after_phase = 0
+        behind_chain = 0
+        for i in members:
+            words = (units[i].size + 7) // 8
+            gap = result.units[i].merge_done - result.units[i - 1].merge_done - words
+            if gap <= 1:
+                continue
+            late = max(0, min(gap, result.units[i].decoders_free - result.units[i - 1].merge_done))
+            after_phase += late
+            behind_chain += gap - late
+        if after_phase + behind_chain > 100:
+            rows[f"frame {frame} merge waits, for phase 2 of the unit / for its executor and window"] = \
+                f"{after_phase:.0f} / {behind_chain:.0f}"
     for frame in sorted({u.frame for u in units}):
         inner = [i for i, u in enumerate(units) if u.frame == frame and not u.first and not u.last]
         if len(inner) < 2:
@@ -76,7 +103,7 @@ def losses(units, result):
         times = [result.units[i] for i in inner]
         count = len(times)
         size = sum(units[i].size for i in inner) / count
-        held = sum(t.finished - t.receive_start for t in times) / count
+        held = sum(t.lane_free - t.receive_start for t in times) / count
         if lanes * size / held >= 8:
             continue
         parts = {
@@ -86,9 +113,28 @@ def losses(units, result):
             "of it waiting for its words": sum(t.source_wait for t in times) / count,
             "of it waiting for the receiver": sum(t.gate_wait for t in times) / count,
         }
+        if result.early_release:
+            parts.update({
+                "execute and merge": sum(t.lane_free - t.decoders_free for t in times) / count,
+                "block writer waiting for the old forward": sum(t.block_wait for t in times) / count,
+                "executor waiting for the old forward": sum(t.forward_wait for t in times) / count,
+                "forward lost to phase 2 and the block writer": sum(t.forward_lost for t in times) / count,
+                "forward lost to the entropy state": sum(t.state_lost for t in times) / count,
+            })
         rows[f"frame {frame} inner units, mean {size:.0f} bytes, lane held {held:.0f} cycles, "
              f"{lanes} lanes give at most {lanes * size / held:.2f} bytes a cycle"] = \
             ", ".join(f"{k} {v:.0f}" for k, v in parts.items())
+    if result.early_release:
+        rows.update({
+            "block writer cycles waiting for the old forward": sum(t.block_wait for t in result.units),
+            "executor start cycles waiting for the old forward": sum(t.forward_wait for t in result.units),
+            "forward cycles lost to phase 2 and the block writer": sum(t.forward_lost for t in result.units),
+            "forward cycles lost to the entropy state on the link": sum(t.state_lost for t in result.units),
+            "ring input writes on the bank of the old forward (not charged)":
+                sum(t.ring_meets for t in result.units),
+            "executor bank cycles on the bank of the old forward (not charged)":
+                sum(t.exec_meets for t in result.units),
+        })
     rows.update({
         "partial copy cycles": profile["partial"],
         "bytes short in partial cycles": profile["partial_bytes"],
@@ -104,10 +150,11 @@ def losses(units, result):
     return rows
 
 
-def lane_bound(units, lanes, early_sequences):
+def lane_bound(units, lanes, early_sequences, window=True):
     """Least checker cycles when every unit holds its lane for its receive,
     its phase 2 and the 1,024 ring beats of a full window, and the merge
-    takes one word a cycle."""
+    takes one word a cycle. Without the window the lane is held for the
+    receive and phase 2 alone."""
     costs = Costs()
     total = 0
     rows = []
@@ -121,12 +168,33 @@ def lane_bound(units, lanes, early_sequences):
                 phase = max(literals, costs.literal_header + release)
             else:
                 phase = literals + release
-            ring = 0 if unit.last else min(1024, (unit.history + unit.size + 7) // 8)
+            ring = 0 if unit.last or not window else min(1024, (unit.history + unit.size + 7) // 8)
             held += receive + phase + ring
         cycles = max(words, held / lanes)
         rows.append((frame, words, cycles))
         total += cycles
     return total, rows
+
+
+def chain_bound(units, lanes):
+    """Least checker cycles when a unit holds its lane from its receive until
+    the merge has taken it, phase 2 is as with the sequences decoder started
+    early, the executor and the merge take one word a cycle, and the window
+    costs nothing."""
+    costs = Costs()
+    received = []
+    merged = []
+    for number, unit in enumerate(units):
+        receive, literals, release, _ = phase_times(unit, costs)
+        phase = max(literals, costs.literal_header + release) if unit.kind == "compressed" else 0
+        start = received[-1] + 1 if received else 0
+        if number >= lanes:
+            start = max(start, merged[number - lanes] + 1 + costs.lane_clear)
+        received.append(start + receive)
+        words = (unit.size + 7) // 8
+        merged.append(max(received[-1] + phase, merged[-1] if merged else 0) + words)
+    first = merged[0] - (units[0].size + 7) // 8
+    return merged[-1] - first
 
 
 def main():
@@ -150,6 +218,7 @@ def main():
             detail.append(f"{key} {name}: rate {result.rate:.3f}, executor cycles {result.exec_cycles}, "
                           f"between starts {result.start_gap:.1f}")
             result.lanes = structure.lanes
+            result.early_release = structure.early_release
             for label, value in losses(units[name], result).items():
                 detail.append(f"    {label}: {value:.0f}" if isinstance(value, float) else f"    {label}: {value}")
         lines.append(f"{key:<10} {figures['workload']:>9.3f} {figures['long_frame']:>11.3f}  {text}")
@@ -158,11 +227,19 @@ def main():
             best = (key, low, figures)
         if structure.lanes == 6 and (best_six is None or low > best_six[1]):
             best_six = (key, low, figures)
-    for lanes, early in ((6, False), (6, True), (8, True)):
-        total, rows = lane_bound(units["workload"], lanes, early)
-        slow = ", ".join(f"frame {f} {c - w:.0f}" for f, w, c in rows if c > w)
-        lines.append(f"lane bound, {lanes} lanes{', early sequences' if early else ''}: workload at most "
+    for lanes, early, window in ((6, False, True), (6, True, True), (8, True, True), (6, False, False),
+                                 (6, True, False)):
+        total, rows = lane_bound(units["workload"], lanes, early, window)
+        slow = ", ".join(f"frame {f} {c - w:.0f}" for f, w, c in rows if c > w) or "no frame"
+        lines.append(f"lane bound, {lanes} lanes{', early sequences' if early else ''}"
+                     f"{'' if window else ', window forwarded after release'}: workload at most "
                      f"{sum(u.size for u in units['workload']) / total:.3f} bytes a cycle ({slow} cycles above words)")
+    for name in STREAMS:
+        cycles = chain_bound(units[name], 6)
+        words = sum((u.size + 7) // 8 for u in units[name])
+        lines.append(f"chain bound, 6 lanes, lane held until merged, window free: {name} at most "
+                     f"{sum(u.size for u in units[name]) / cycles:.3f} bytes a cycle "
+                     f"({max(0, cycles - words):.0f} cycles above words)")
     for label, (key, low, figures) in (("best on six lanes", best_six), ("best", best)):
         lines.append(f"{label} {key}: workload {figures['workload']:.3f}, long frame {figures['long_frame']:.3f}, "
                      f"goal {GOAL} on both {'reached' if low >= GOAL else 'not reached'}")
