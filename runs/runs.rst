@@ -398,3 +398,15 @@ counts judged markers in the windows drawn.
      - whole
      - SIGNOFF OPEN, 28 passed, goals open
      - ``signoff/top_clean_f893b0b.txt``
+   * - release 1.0, lane
+     - lane, run 18
+     - 488e189 (clean clone, ``make release``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/release_1_0.txt``
+   * - release 1.0, top
+     - top, run 19
+     - 488e189 (clean clone, ``make release``)
+     - whole
+     - SIGNOFF OPEN, 28 passed, goals open
+     - ``signoff/release_1_0.txt``
