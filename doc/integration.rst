@@ -8,7 +8,9 @@ the same block and use the same views. What the ports do is specified in
 *Interface of zdec*. This note gives what the chip needs to place, feed and
 time the block. Figures come from the sign-off of commit f893b0b in a clean
 clone, with the lane's layout run 18 and the top's layout run 19, unless
-another run is named.
+another run is named. The release run of release 1.0 (commit 488e189)
+rebuilt the same layouts and gave the same figures, and its package holds
+the views that this note describes.
 
 The lane is signed off (SIGNOFF PASS). The top is not signed off, because
 its sustained rate is open (see *Open items*).
