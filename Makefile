@@ -12,6 +12,7 @@ include model/rate.mk
 include tb/profile/rate_steps.mk
 include tb/late/late.mk
 include tb/unit/huf.mk
+include tb/chain/chain.mk
 
 SIGNOFF := signoff
 JOBS ?= 4

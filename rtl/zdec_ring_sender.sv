@@ -163,7 +163,9 @@ module zdec_ring_sender
   assign a_total = 11'(({11'd0, base[2:0]} + {1'b0, size} + 14'd7) >> 3);
   assign history_sum = 14'(({1'b0, history} + {1'b0, size}));
   assign window_full = {1'b0, history} + {1'b0, size} >= 15'd8192;
-  assign b_start = window_full ? base[12:3] + a_total[9:0] : 10'd0;
+  // A unit that starts inside a word and ends 8,192 bytes later covers 1,025 words, and its last word takes
+  // the slot of its first, so its window starts at its own first word.
+  assign b_start = !window_full ? 10'd0 : (a_total >= 11'd1024) ? base[12:3] : base[12:3] + a_total[9:0];
   assign b_count = window_full ? ((a_total >= 11'd1024) ? 11'd0 : 11'd1024 - a_total) : {1'b0, base[12:3]};
   assign huf_words = huf_state_valid ? 5'((huf_exp_count + 9'd15) >> 4) : 5'd0;
   assign fse_tables = 2'(fse_state_valid[0]) + 2'(fse_state_valid[1]) + 2'(fse_state_valid[2]);
