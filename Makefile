@@ -34,7 +34,7 @@ ifeq ($(filter-out -% 0,$(CI_REST_JOBS)),)
 CI_REST_JOBS := 1
 endif
 CI_LOG := build/ci
-CI_STEPS := bench-signoff-top bench-signoff-lane model test-model test-release rate-calibration rate-model-bad rate-steps-check rate-steps-check-bad late-order late-order-bad late-order-none huf-table-check huf-table-check-bad \
+CI_STEPS := bench-signoff-top bench-signoff-lane model test-model test-release rate-calibration rate-model-bad rate-steps-check rate-steps-check-bad chain-cases chain-test chain-test-bad huf-table-check huf-table-check-bad \
 	prove-survivors prove-survivors-bad ci-flow early-signoff-lane early-signoff-top
 
 ci_flags_bench-signoff-top = JOBS=$(CI_TOP_JOBS)
@@ -69,10 +69,10 @@ ci-step-rate-calibration: ci-step-test-release
 ci-step-rate-model-bad: ci-step-rate-calibration
 ci-step-rate-steps-check: ci-step-rate-model-bad
 ci-step-rate-steps-check-bad: ci-step-rate-steps-check
-ci-step-late-order: ci-step-rate-steps-check-bad
-ci-step-late-order-bad: ci-step-late-order
-ci-step-late-order-none: ci-step-late-order-bad
-ci-step-huf-table-check: ci-step-late-order-none
+ci-step-chain-cases: ci-step-rate-steps-check-bad
+ci-step-chain-test: ci-step-chain-cases
+ci-step-chain-test-bad: ci-step-chain-test
+ci-step-huf-table-check: ci-step-chain-test-bad
 ci-step-huf-table-check-bad: ci-step-huf-table-check
 ci-step-prove-survivors: ci-step-huf-table-check-bad
 ci-step-prove-survivors-bad: ci-step-prove-survivors

@@ -31,6 +31,7 @@
     "rtl/zdec_seq_decoder.sv",
     "rtl/zdec_seq_engine.sv",
     "rtl/zdec_seq_header.sv",
+    "rtl/zdec_seq_resolve.sv",
     "rtl/zdec_sync.sv",
     "rtl/zdec_top_counters.sv",
     "rtl/zdec_top_fifo.sv",

@@ -23,7 +23,8 @@
     "rtl/zdec_ring_sender.sv",
     "rtl/zdec_seq_decoder.sv",
     "rtl/zdec_seq_engine.sv",
-    "rtl/zdec_seq_header.sv"
+    "rtl/zdec_seq_header.sv",
+    "rtl/zdec_seq_resolve.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,4 +1,4 @@
-// Sequence executor: resolves offsets and copies literals and matches into the history ring, one word a cycle.
+// Sequence executor: copies literals and resolved matches into the history ring, one word a cycle.
 module zdec_exec (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,9 +10,6 @@ module zdec_exec (
   input  logic        with_sequences,     // low for raw and RLE blocks
   input  logic [12:0] base,               // byte address of the first output byte
   input  logic [13:0] history,            // valid bytes before base, up to 8192
-  input  logic [13:0] rep_in_1,
-  input  logic [13:0] rep_in_2,
-  input  logic [13:0] rep_in_3,
   input  logic [13:0] lit_size,
   input  logic        lit_rle,
   input  logic [7:0]  lit_rle_byte,
@@ -22,7 +19,7 @@ module zdec_exec (
   output logic        seq_ready,
   input  logic [15:0] seq_ll,
   input  logic [15:0] seq_ml,
-  input  logic [31:0] seq_ofv,
+  input  logic [31:0] seq_ofv,            // resolved offset
   input  logic        seq_last,
   input  logic        seq_none,           // header done with no sequences
 
@@ -67,11 +64,7 @@ module zdec_exec (
   output logic        done,
   output logic        error,
   output logic [13:0] out_size,
-  output logic [10:0] written_words,      // words written from the word at base
-  output logic [10:0] claimed_words,      // written or waiting at the write port
-  output logic [13:0] rep_out_1,
-  output logic [13:0] rep_out_2,
-  output logic [13:0] rep_out_3
+  output logic [10:0] written_words       // words written from the word at base
 );
 
   localparam logic [17:0] WINDOW = 18'd8192;
@@ -85,7 +78,6 @@ module zdec_exec (
   // UNIT STATE
   typedef enum logic [2:0] {
     IDLE,
-    INIT,
     RUN,
     FLUSH_READ,
     FLUSH_WRITE,
@@ -101,7 +93,14 @@ module zdec_exec (
   assign base_word = base[12:3];
   assign running = state == RUN;
 
-  // INIT READ CONTROL
+  // TAIL OF THE PREDECESSOR
+  // A unit that starts on a word boundary runs before its predecessor's last words have arrived. Until they
+  // are loaded, its first 16 bytes go only in whole words and a match from the recent bytes waits there, so
+  // the tail lands in the recent bytes shifted by 0, 8 or 16. A unit that starts inside a word shares that
+  // word with its predecessor, so it copies nothing until the tail is loaded.
+  logic        tail_wait;
+  logic        tail_load;
+  logic [4:0]  produced;                  // output bytes, up to 16
   logic [1:0]  init_issued;
   logic [1:0]  init_received;
   logic [1:0]  init_words;
@@ -115,9 +114,7 @@ module zdec_exec (
   logic        a_valid;
   logic [15:0] a_ll;
   logic [15:0] a_ml;
-  logic [2:0]  a_rep;                     // 0 literal offset, 1 to 3 repeat, 4 repeat 1 minus one
   logic [14:0] a_offset;
-  logic        a_beyond_window;
   logic        a_final;
 
   // FRONT END STAGE B
@@ -125,22 +122,13 @@ module zdec_exec (
   logic [15:0] b_ll;
   logic [15:0] b_ml;
   logic [14:0] b_offset;
-  logic        b_beyond_window;
   logic [17:0] b_match_position;
-  logic [17:0] b_match_reach;             // history plus output before the match
-  logic [17:0] b_end_position;
-  logic [17:0] b_lit_end;
   logic        b_final;
 
-  logic [13:0] rep_1;
-  logic [13:0] rep_2;
-  logic [13:0] rep_3;
   logic [17:0] position;
-  logic [17:0] reach;
   logic [17:0] lits_used;
   logic        sequences_done;
   logic        trailer_sent;
-  logic        front_error;
 
   // COMMANDS
   localparam int CMD_DEPTH = 8;
@@ -226,10 +214,10 @@ module zdec_exec (
   assign commands_in_flight = {1'b0, cmd_count} + {4'd0, a_valid} + {4'd0, b_valid};
   // one queue entry is kept back for the match whose source words are still being read
   assign seq_ready = state == DRAIN || (state == FINISHED && error)
-                     || (state == RUN && with_sequences && !sequences_done && !front_error
+                     || (state == RUN && with_sequences && !sequences_done
                          && commands_in_flight < 5'(CMD_DEPTH - 1));
 
-  // stage A: record taken, repeat code classified
+  // stage A: record taken
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       a_valid <= 1'b0;
@@ -237,7 +225,7 @@ module zdec_exec (
       trailer_sent <= 1'b0;
     end else begin
       a_valid <= 1'b0;
-      if (state == RUN && !front_error) begin
+      if (state == RUN) begin
         if (seq_valid && seq_ready) begin
           a_valid <= 1'b1;
           a_final <= 1'b0;
@@ -257,110 +245,48 @@ module zdec_exec (
     if (seq_valid && seq_ready) begin
       a_ll <= seq_ll;
       a_ml <= seq_ml;
-      a_beyond_window <= seq_ofv > 32'd8195;
-      a_offset <= seq_ofv[14:0] - 15'd3;
-      if (seq_ofv > 32'd3)
-        a_rep <= 3'd0;
-      else if (seq_ll == 16'd0)
-        a_rep <= seq_ofv[2:0] + 3'd1;
-      else
-        a_rep <= seq_ofv[2:0];
+      a_offset <= seq_ofv[14:0];
     end else begin
       a_ll <= 16'(lit_size) - 16'(lits_used);
       a_ml <= '0;
-      a_beyond_window <= 1'b0;
       a_offset <= 15'd1;
-      a_rep <= 3'd0;
     end
   end
 
-  // stage B: repeat offsets resolved, positions advanced
+  // stage B: positions advanced
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= a_valid && !front_error;
+      b_valid <= a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      rep_1 <= rep_in_1;
-      rep_2 <= rep_in_2;
-      rep_3 <= rep_in_3;
       position <= '0;
-      reach <= {4'd0, history};
       lits_used <= '0;
-    end else if (a_valid && !front_error) begin
+    end else if (a_valid) begin
       b_ll <= a_ll;
       b_ml <= a_ml;
-      b_beyond_window <= a_beyond_window;
       b_final <= a_final;
+      b_offset <= a_final ? 15'd1 : a_offset;
       b_match_position <= position + {2'b00, a_ll};
-      b_match_reach <= reach + {2'b00, a_ll};
-      b_end_position <= position + {2'b00, a_ll} + {2'b00, a_ml};
-      b_lit_end <= lits_used + {2'b00, a_ll};
       position <= position + {2'b00, a_ll} + {2'b00, a_ml};
-      reach <= reach + {2'b00, a_ll} + {2'b00, a_ml};
       lits_used <= lits_used + {2'b00, a_ll};
-      if (!a_final) begin
-        case (a_rep)
-          3'd0: begin
-            b_offset <= a_offset;
-            rep_1 <= a_offset[13:0];
-            rep_2 <= rep_1;
-            rep_3 <= rep_2;
-          end
-          3'd1: begin
-            b_offset <= {1'b0, rep_1};
-          end
-          3'd2: begin
-            b_offset <= {1'b0, rep_2};
-            rep_1 <= rep_2;
-            rep_2 <= rep_1;
-          end
-          3'd3: begin
-            b_offset <= {1'b0, rep_3};
-            rep_1 <= rep_3;
-            rep_2 <= rep_1;
-            rep_3 <= rep_2;
-          end
-          default: begin
-            b_offset <= {1'b0, rep_1} - 15'd1;
-            rep_1 <= rep_1 - 14'd1;
-            rep_2 <= rep_1;
-            rep_3 <= rep_2;
-          end
-        endcase
-      end else begin
-        b_offset <= 15'd1;
-      end
     end
   end
 
-  assign rep_out_1 = rep_1;
-  assign rep_out_2 = rep_2;
-  assign rep_out_3 = rep_3;
-
-  // stage C: checks and command push
+  // stage C: command push
+  // The resolve pass has checked every record, so none is refused here.
   logic [14:0] c_source;                  // match source relative to base, two's complement
   logic [14:0] c_source_byte;
 
   always_comb begin
-    logic bad;
-    bad = 1'b0;
-    if (b_end_position > WINDOW)
-      bad = 1'b1;
-    if (b_lit_end > {4'd0, lit_size})
-      bad = 1'b1;
-    if (!b_final && b_ml != 16'd0) begin
-      if (b_beyond_window || b_offset == 15'd0 || b_offset > 15'd8192 || {3'd0, b_offset} > b_match_reach)
-        bad = 1'b1;
-    end
     c_source = b_match_position[14:0] - b_offset;
     c_source_byte = c_source + {12'd0, base_offset};
 
-    cmd_push = b_valid && !bad && !front_error;
+    cmd_push = b_valid;
     cmd_push_data.ll = b_ll[13:0];
     cmd_push_data.ml = b_final ? 14'd0 : b_ml[13:0];
     cmd_push_data.offset = b_offset[4:0];
@@ -372,13 +298,6 @@ module zdec_exec (
     rd_push_data.slot = base_word + c_source_byte[12:3];
     rd_push_data.word = c_source_byte[14:3];
     rd_push_data.count = 11'(({13'd0, c_source_byte[2:0]} + b_ml + 16'd7) >> 3);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear)
-      front_error <= 1'b0;
-    else if (b_valid && !cmd_push)
-      front_error <= 1'b1;
   end
 
   // COMMAND QUEUES
@@ -414,7 +333,7 @@ module zdec_exec (
   logic        lit_issue;
 
   assign lit_word_total = 11'((lit_size + 14'd7) >> 3);
-  assign lit_issue = (state == RUN || state == INIT) && !lit_rle && (!lb_req || lb_gnt)
+  assign lit_issue = state == RUN && !lit_rle && (!lb_req || lb_gnt)
                      && lit_word_next < lit_word_total && lit_count + lit_in_flight < 4'(LIT_DEPTH)
                      && lit_word_next < lit_words_ready;
 
@@ -456,6 +375,11 @@ module zdec_exec (
   logic signed [11:0] rd_word;
   logic signed [11:0] rd_word_second;
   logic        rd_for_match;              // request on port A belongs to the match stream
+  logic        rd_for_init;
+  logic        rd_tail;                   // port A reads the predecessor's tail
+  logic        rd_match;
+  logic [9:0]  tail_slot;
+  logic        tail_ready;
   logic        ports_free;
   logic [3:0]  match_outstanding;         // issued and not yet in the stream
   logic [2:0]  issue_tag;
@@ -515,12 +439,14 @@ module zdec_exec (
     bypass_second = 1'b0;
     bypass_index_first = '0;
     bypass_index_second = '0;
+    rd_tail = 1'b0;
+    rd_match = 1'b0;
     room = 4'(MATCH_DEPTH) - match_count - match_outstanding;
     if (ports_free) begin
-      if (state == INIT && init_issued < init_words) begin
-        rd_word = 12'(signed'({1'b0, init_issued})) - 12'sd2;
-        rd_slot = base_word + 10'(rd_word);
-        rd_issue = !pending(rd_slot, pending_slot, pending_words);
+      if (tail_ready) begin
+        rd_tail = 1'b1;
+        rd_slot = tail_slot;
+        rd_issue = 1'b1;
       end else if (state == RUN && rd_count != 4'd0 && {1'b0, match_count} + {1'b0, match_outstanding} < 5'(MATCH_DEPTH)
                    && match_outstanding < 4'd7) begin
         rd_word = rd_fifo[0].word + 12'(signed'({1'b0, rd_index}));
@@ -531,6 +457,7 @@ module zdec_exec (
                    && rd_fifo[1].slot[1:0] != rd_slot[1:0];
         rd_word_second = rd_cross ? rd_fifo[1].word : rd_word + 12'sd1;
         rd_slot_second = rd_cross ? rd_fifo[1].slot : rd_slot + 10'd1;
+        rd_match = 1'b1;
         bypass_first = recent_word(rd_word, stage_word);
         bypass_second = recent_word(rd_word_second, stage_word);
         bypass_index_first = 3'(stage_word - 11'(rd_word) - 11'd1);
@@ -562,23 +489,25 @@ module zdec_exec (
       init_issued <= '0;
       flush_read_issued <= 1'b0;
       rd_for_match <= 1'b0;
+      rd_for_init <= 1'b0;
       issue_tag <= '0;
     end else begin
       if (hist_rd_req && hist_rd_gnt)
         hist_rd_req <= 1'b0;
       if (hist_rd2_req && hist_rd2_gnt)
         hist_rd2_req <= 1'b0;
-      if (rd_issue && !(state == RUN && bypass_first)) begin
+      if (rd_issue && !(rd_match && bypass_first)) begin
         hist_rd_req <= 1'b1;
-        rd_for_match <= state == RUN;
+        rd_for_match <= rd_match;
+        rd_for_init <= rd_tail;
       end
       if (rd_issue) begin
-        if (state == INIT)
+        if (rd_tail)
           init_issued <= init_issued + 2'd1;
         if (state == FLUSH_READ)
           flush_read_issued <= 1'b1;
       end
-      if (rd_issue && state == RUN) begin
+      if (rd_issue && rd_match) begin
         if (rd_pop)
           rd_index <= (rd_cross && rd_issue_second) ? 11'd1 : 11'd0;
         else
@@ -617,7 +546,7 @@ module zdec_exec (
       flush_word_valid <= 1'b0;
     end else begin
       rd_granted_match <= hist_rd_req && hist_rd_gnt && rd_for_match;
-      rd_granted_init <= hist_rd_req && hist_rd_gnt && state == INIT;
+      rd_granted_init <= hist_rd_req && hist_rd_gnt && rd_for_init;
       if (hist_rd_rvalid && rd_granted_init) begin
         init_data[init_received] <= hist_rd_rdata;
         init_received <= init_received + 2'd1;
@@ -644,7 +573,7 @@ module zdec_exec (
           slot_full[t] <= 1'b0;
         if (hist_rd_rvalid && rd_granted_match && 3'(t) == return_tag_a)
           slot_full[t] <= 1'b1;
-        if (rd_issue && state == RUN && bypass_first && 3'(t) == issue_tag)
+        if (rd_issue && rd_match && bypass_first && 3'(t) == issue_tag)
           slot_full[t] <= 1'b1;
         if (rd_issue_second && bypass_second && 3'(t) == issue_tag + 3'd1)
           slot_full[t] <= 1'b1;
@@ -652,7 +581,7 @@ module zdec_exec (
           slot_full[t] <= 1'b1;
       end
       push_tag <= push_tag + {2'b00, push_first} + {2'b00, push_second};
-      match_outstanding <= match_outstanding + ((rd_issue && state == RUN) ? (rd_issue_second ? 4'd2 : 4'd1) : 4'd0)
+      match_outstanding <= match_outstanding + ((rd_issue && rd_match) ? (rd_issue_second ? 4'd2 : 4'd1) : 4'd0)
                            - {3'b000, push_first} - {3'b000, push_second};
     end
   end
@@ -662,7 +591,7 @@ module zdec_exec (
       slot_data[return_tag_a] <= hist_rd_rdata;
     if (hist_rd2_rvalid)
       slot_data[return_tag_b] <= hist_rd2_rdata;
-    if (rd_issue && state == RUN && bypass_first)
+    if (rd_issue && rd_match && bypass_first)
       slot_data[issue_tag] <= written_recent[bypass_index_first];
     if (rd_issue_second && bypass_second)
       slot_data[issue_tag + 3'd1] <= written_recent[bypass_index_second];
@@ -757,11 +686,13 @@ module zdec_exec (
     first_ends = left <= 14'd8;
 
     first_ready = 1'b0;
-    if (state == RUN && cur_valid && first_take != 4'd0) begin
+    if (state == RUN && cur_valid && first_take != 4'd0 && !(tail_wait && base_offset != 3'd0)) begin
       if (lit_phase)
         first_ready = lit_rle || lit_available >= first_take;
+      else if (cur_from_ring)
+        first_ready = match_available >= first_take;
       else
-        first_ready = !cur_from_ring || match_available >= first_take;
+        first_ready = !(tail_wait && produced < 5'd16);
     end
 
     for (int i = 0; i < 8; i++) begin
@@ -800,7 +731,8 @@ module zdec_exec (
         second_source[i] = lit_rle ? lit_rle_byte : lit_bytes[8*i +: 8];
     end
 
-    advance = first_ready && wq_count != 3'(WQ_DEPTH);
+    advance = first_ready && wq_count != 3'(WQ_DEPTH) && !tail_load
+              && !(tail_wait && produced < 5'd16 && first_take + (second ? second_take : 4'd0) != 4'd8);
     second = second && advance;
     take = advance ? first_take + (second ? second_take : 4'd0) : 4'd0;
 
@@ -901,11 +833,20 @@ module zdec_exec (
   assign init_window = {init_data[2], init_data[1], init_data[0]};
 
   always_ff @(posedge clk) begin
-    if (state == INIT && init_complete) begin
-      for (int j = 0; j < 16; j++)
-        recent[j] <= init_window[8 * (j + int'(base_offset)) +: 8];
-      for (int j = 0; j < 8; j++)
-        staging[j] <= init_data[2][8*j +: 8];
+    if (tail_load) begin
+      // inside a word nothing has been copied yet, and on a boundary the recent bytes keep their own part
+      if (base_offset != 3'd0) begin
+        for (int j = 0; j < 16; j++)
+          recent[j] <= init_window[8 * (j + int'(base_offset)) +: 8];
+        for (int j = 0; j < 8; j++)
+          staging[j] <= init_data[2][8*j +: 8];
+      end else if (produced == 5'd0) begin
+        for (int j = 0; j < 16; j++)
+          recent[j] <= init_window[8*j +: 8];
+      end else if (produced == 5'd8) begin
+        for (int j = 0; j < 8; j++)
+          recent[j] <= init_window[8 * (j + 8) +: 8];
+      end
     end else if (advance) begin
       for (int j = 0; j < 16; j++) begin
         logic [3:0] older;
@@ -954,6 +895,27 @@ module zdec_exec (
     end
   end
 
+  // PREDECESSOR'S TAIL
+  // The tail words are the last of the window to arrive, in address order. Their reads go ahead of match reads.
+  assign tail_slot = base_word + 10'(12'(signed'({1'b0, init_issued})) - 12'sd2);
+  assign tail_ready = state == RUN && tail_wait && init_issued < init_words
+                      && !pending(tail_slot, pending_slot, pending_words);
+  assign tail_load = state == RUN && tail_wait && init_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      tail_wait <= 1'b0;
+      produced <= '0;
+    end else begin
+      if (start)
+        tail_wait <= history != 14'd0;
+      if (tail_load)
+        tail_wait <= 1'b0;
+      if (advance)
+        produced <= (produced + {1'b0, take} >= 5'd16) ? 5'd16 : produced + {1'b0, take};
+    end
+  end
+
   // WRITE QUEUE
 
   always_comb begin
@@ -976,20 +938,18 @@ module zdec_exec (
   end
 
   assign wq_slot = base_word + wq_word[0][9:0];
-  // a cancelled unit drops its queued words, so nothing is written once the unit has been closed
-  assign wq_pop = wq_count != 3'd0 && state != DRAIN && state != FINISHED && (!hist_wr_req || hist_wr_gnt);
-
+  // A cancelled unit drops its queued words, so nothing is written once the unit has been closed. A word waits
+  // until the window word of its slot has arrived.
+  assign wq_pop = wq_count != 3'd0 && state != DRAIN && state != FINISHED && (!hist_wr_req || hist_wr_gnt)
+                  && !pending(wq_slot, pending_slot, pending_words);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       wq_count <= '0;
       hist_wr_req <= 1'b0;
       written_words <= '0;
-      claimed_words <= '0;
     end else begin
       wq_count <= wq_count + {2'b00, wq_push} - {2'b00, wq_pop};
-      if (wq_pop)
-        claimed_words <= claimed_words + 11'd1;
       if (hist_wr_req && hist_wr_gnt) begin
         hist_wr_req <= 1'b0;
         written_words <= written_words + 11'd1;
@@ -1027,17 +987,10 @@ module zdec_exec (
       case (state)
         IDLE: begin
           if (start)
-            state <= (history != 14'd0) ? INIT : RUN;
-        end
-        INIT: begin
-          if (init_complete)
             state <= RUN;
         end
         RUN: begin
-          if (front_error) begin
-            error <= 1'b1;
-            state <= DRAIN;
-          end else if (all_copied) begin
+          if (all_copied && !tail_wait) begin
             out_size <= position[13:0];
             state <= (fill != 4'd0) ? FLUSH_READ : FLUSH_WRITE;
           end

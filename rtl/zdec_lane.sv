@@ -373,6 +373,14 @@ module zdec_lane
   logic [15:0] fse_imp_data;
   logic        fse_imp_done;
   logic [2:0]  fse_imp_valid;
+  logic        seq_offsets_valid;
+  logic [13:0] seq_rep_in_1;
+  logic [13:0] seq_rep_in_2;
+  logic [13:0] seq_rep_in_3;
+  logic        seq_resolve_error;
+  logic [13:0] seq_rep_1;
+  logic [13:0] seq_rep_2;
+  logic [13:0] seq_rep_3;
 
   logic        exec_start;
   logic        exec_started;
@@ -383,10 +391,6 @@ module zdec_lane
   logic        exec_seq_ready;
   logic [13:0] exec_size;
   logic [10:0] exec_words;
-  logic [10:0] exec_claimed;
-  logic [13:0] exec_rep_1;
-  logic [13:0] exec_rep_2;
-  logic [13:0] exec_rep_3;
   logic [12:0] exec_base;
   logic [13:0] exec_history;
 
@@ -411,6 +415,11 @@ module zdec_lane
   logic        send_state_sent;
   logic        size_known;
   logic [17:0] size_early;
+  logic        size_over;
+  logic        offsets_final;
+  logic [13:0] send_rep_1;
+  logic [13:0] send_rep_2;
+  logic [13:0] send_rep_3;
   logic        send_done;
   logic        exporting;
 
@@ -429,9 +438,9 @@ module zdec_lane
   assign unit_known = unit_state == UNIT_WORK || unit_state == UNIT_CLOSE;
 
   // any error ends the unit with an error beat
-  assign unit_error = unit_known && (unit_kind >= UNIT_ABORT || recv_killed || exec_error
+  assign unit_error = unit_known && (unit_kind >= UNIT_ABORT || recv_killed || exec_error || size_over
                                      || (lit_done_seen && (lit_error || lit_oversized))
-                                     || (seq_age == 2'd3 && (seq_error || seq_oversized)));
+                                     || (seq_age == 2'd3 && (seq_error || seq_oversized || seq_resolve_error)));
 
   always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
@@ -665,6 +674,12 @@ module zdec_lane
   assign lit_base = lit_deferred ? lit_seq_base : lit_rle ? 14'd0 : ((lit_size + 14'd7) & ~14'd7);
   assign seq_ready = exec_started ? exec_seq_ready : unit_error;
 
+  // the resolve pass starts from the offsets and window that the predecessor sends
+  assign seq_offsets_valid = unit_first || (recv_offsets_valid && recv_info_valid);
+  assign seq_rep_in_1 = unit_first ? 14'd1 : recv_rep_1;
+  assign seq_rep_in_2 = unit_first ? 14'd4 : recv_rep_2;
+  assign seq_rep_in_3 = unit_first ? 14'd8 : recv_rep_3;
+
   zdec_seq_decoder u_seq_decoder (
     .clk             (seq_clk),
     .rst_n           (reset_n),
@@ -674,6 +689,17 @@ module zdec_lane
     .block_size      (unit_bytes),
     .seq_offset      (seq_offset),
     .lit_base        (lit_base),
+    .cancel          (unit_error),
+    .offsets_valid   (seq_offsets_valid),
+    .rep_in_1        (seq_rep_in_1),
+    .rep_in_2        (seq_rep_in_2),
+    .rep_in_3        (seq_rep_in_3),
+    .history         (exec_history),
+    .lit_size        (lit_size),
+    .resolve_error   (seq_resolve_error),
+    .rep_out_1       (seq_rep_1),
+    .rep_out_2       (seq_rep_2),
+    .rep_out_3       (seq_rep_3),
     .hist_free       (seq_hist_free),
     .seq_count       (seq_count),
     .hdr_done        (seq_hdr_done),
@@ -770,9 +796,6 @@ module zdec_lane
     .with_sequences  (unit_kind == UNIT_COMPRESSED),
     .base            (exec_base),
     .history         (exec_history),
-    .rep_in_1        (unit_first ? 14'd1 : recv_rep_1),
-    .rep_in_2        (unit_first ? 14'd4 : recv_rep_2),
-    .rep_in_3        (unit_first ? 14'd8 : recv_rep_3),
     .lit_size        (exec_lit_size),
     .lit_rle         (exec_lit_rle),
     .lit_rle_byte    (exec_lit_rle_byte),
@@ -813,11 +836,7 @@ module zdec_lane
     .done            (exec_done),
     .error           (exec_error),
     .out_size        (exec_size),
-    .written_words   (exec_words),
-    .claimed_words   (exec_claimed),
-    .rep_out_1       (exec_rep_1),
-    .rep_out_2       (exec_rep_2),
-    .rep_out_3       (exec_rep_3)
+    .written_words   (exec_words)
   );
 
   // RING RECEIVER
@@ -836,7 +855,6 @@ module zdec_lane
     .window_floor        (window_floor),
     .lit_started         (lit_started),
     .seq_started         (seq_started),
-    .claimed_words       (exec_claimed),
     .ring_valid          (ring_valid),
     .ring_ready          (ring_ready),
     .ring_data           (ring_data),
@@ -892,6 +910,28 @@ module zdec_lane
     endcase
   end
 
+  // A unit that decodes to more than 8,192 bytes fails once its lengths are known, before its offsets are sent.
+  assign size_over = unit_kind == UNIT_COMPRESSED && size_known && size_early > 18'd8192;
+
+  // No kill can follow the offsets: kept literal streams are decoded first, and every sequence is checked.
+  always_comb begin
+    offsets_final = 1'b0;
+    send_rep_1 = seq_rep_1;
+    send_rep_2 = seq_rep_2;
+    send_rep_3 = seq_rep_3;
+    case (unit_kind)
+      UNIT_COMPRESSED: offsets_final = size_known && !lit_busy && seq_offsets_valid && !seq_resolve_error;
+      UNIT_RAW,
+      UNIT_RLE: begin
+        offsets_final = seq_offsets_valid;
+        send_rep_1 = seq_rep_in_1;
+        send_rep_2 = seq_rep_in_2;
+        send_rep_3 = seq_rep_in_3;
+      end
+      default: offsets_final = 1'b0;
+    endcase
+  end
+
   assign hist_we[HIST_SENDER] = 1'b0;
   assign hist_wdata[HIST_SENDER] = '0;
 
@@ -918,18 +958,17 @@ module zdec_lane
     .kept_words         (recv_kept),
     .kept_huffman_words (recv_kept_huffman),
     .kept_total         (recv_kept_total),
-    .exec_started       (exec_started),
     .exec_done          (exec_done),
     .window_known       (unit_first || recv_info_valid),
     .size_known         (size_known),
     .size_early         (size_early),
+    .offsets_final      (offsets_final),
     .base               (exec_base),
     .history            (exec_history),
-    .out_size           (exec_size),
     .written_words      (exec_words),
-    .rep_1              (exec_rep_1),
-    .rep_2              (exec_rep_2),
-    .rep_3              (exec_rep_3),
+    .rep_1              (send_rep_1),
+    .rep_2              (send_rep_2),
+    .rep_3              (send_rep_3),
     .exec_write         (hist_req[HIST_EXEC_WRITE] && hist_gnt[HIST_EXEC_WRITE]),
     .exec_write_data    (hist_wdata[HIST_EXEC_WRITE]),
     .pending_slot       (pending_slot),

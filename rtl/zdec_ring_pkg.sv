@@ -3,7 +3,6 @@ package zdec_ring_pkg;
 
   localparam logic [2:0] RING_HUFFMAN_HEAD = 3'd0;
   localparam logic [2:0] RING_STATE_DATA = 3'd1;
-  localparam logic [2:0] RING_TAIL_START = 3'd2;
   localparam logic [2:0] RING_TAIL = 3'd3;
   localparam logic [2:0] RING_OFFSETS = 3'd4;
   localparam logic [2:0] RING_INFO = 3'd5;

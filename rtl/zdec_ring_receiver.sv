@@ -17,7 +17,6 @@ module zdec_ring_receiver
   input  logic [10:0] window_floor,       // slots from here up are free for window words at once
   input  logic        lit_started,
   input  logic        seq_started,
-  input  logic [10:0] claimed_words,      // output words the executor has handed to its write port
 
   // RING INPUT BUFFER
   input  logic        ring_valid,
@@ -104,34 +103,18 @@ module zdec_ring_receiver
   logic        window_write_b;
   logic        b_granted;
   logic        b_dropped;
-  logic        b_skipped;
-  logic        b_overwritten;
-  logic [9:0]  b_distance;                // from the executor's first output word to the next part B slot
-  logic [9:0]  b_write_slot;
   logic [9:0]  tail_slot;
   logic [9:0]  b_slot;
-  logic        info_early;                // the whole window follows the description, in address order
-  logic        reverse_b;
   logic [10:0] b_left;
 
   // MESSAGE ACCEPTANCE
   logic        take;
   logic        write_free;
-  logic [9:0]  tail_target;
   logic [1:0]  next_table;
 
   assign write_free = !hist_req || hist_gnt;
-  assign reverse_b = info_valid && !info_early;
-  assign tail_target = reverse_b ? b_write_slot : tail_slot;
   assign b_granted = hist_req && hist_gnt && window_write_b;
   assign b_dropped = take && dropping && ring_kind == RING_TAIL && info_valid;
-
-  // In the late order part B arrives newest word first while the executor already runs. A word whose slot the
-  // executor has claimed for its own output is dropped, so that a late window word never lands on newer output.
-  // The receiver comes before the executor's writes at the banks, so a slot claimed after the word was taken
-  // is still written in the right order.
-  assign b_overwritten = {1'b0, b_distance} < claimed_words;
-  assign b_skipped = take && !dropping && ring_kind == RING_TAIL && reverse_b && b_overwritten;
 
   always_comb begin
     take = 1'b0;
@@ -148,7 +131,7 @@ module zdec_ring_receiver
             else
               take = !keep_state || write_free;
           end
-          RING_TAIL: take = (window_allowed || {1'b0, tail_target} >= window_floor) && write_free;
+          RING_TAIL: take = (window_allowed || {1'b0, tail_slot} >= window_floor) && write_free;
           default: take = 1'b1;
         endcase
       end
@@ -190,12 +173,10 @@ module zdec_ring_receiver
       hist_req <= 1'b0;
       state_write <= 1'b0;
       window_write_b <= 1'b0;
-      b_write_slot <= '0;
       state_stored <= '0;
       killed <= 1'b0;
       offsets_valid <= 1'b0;
       info_valid <= 1'b0;
-      info_early <= 1'b0;
       tail_slot <= '0;
       b_slot <= '0;
       b_left <= '0;
@@ -209,10 +190,10 @@ module zdec_ring_receiver
         hist_req <= 1'b0;
         if (state_write)
           state_stored <= state_stored + 7'd1;
-        if (window_write_b && info_early)
+        if (window_write_b)
           b_slot <= b_slot + 10'd1;
       end
-      b_left <= b_left - {10'd0, b_granted} - {10'd0, b_dropped} - {10'd0, b_skipped};
+      b_left <= b_left - {10'd0, b_granted} - {10'd0, b_dropped};
 
       // Huffman weights and FSE entries, one a cycle
       if (unpacking) begin
@@ -279,22 +260,13 @@ module zdec_ring_receiver
               hist_wdata <= ring_data;
             end
           end
-          RING_TAIL_START: begin
-            tail_slot <= ring_data[9:0];
-          end
           RING_TAIL: begin
-            hist_req <= !(reverse_b && b_overwritten);
+            hist_req <= 1'b1;
             hist_wdata <= ring_data;
             state_write <= 1'b0;
             window_write_b <= info_valid;
-            if (reverse_b) begin
-              hist_addr <= b_write_slot;
-              b_write_slot <= b_write_slot - 10'd1;
-              b_distance <= b_distance - 10'd1;
-            end else begin
-              hist_addr <= tail_slot;
-              tail_slot <= tail_slot + 10'd1;
-            end
+            hist_addr <= tail_slot;
+            tail_slot <= tail_slot + 10'd1;
           end
           RING_OFFSETS: begin
             offsets_valid <= 1'b1;
@@ -304,13 +276,10 @@ module zdec_ring_receiver
           end
           RING_INFO: begin
             info_valid <= 1'b1;
-            info_early <= ring_data[63];
             base <= ring_data[12:0];
             history <= ring_data[26:13];
             tail_slot <= ring_data[36:27];
             b_slot <= ring_data[36:27];
-            b_write_slot <= 10'(ring_data[36:27] + ring_data[46:37] - 10'd1);
-            b_distance <= 10'(ring_data[36:27] + ring_data[46:37] - 10'd1 - ring_data[12:3]);
             b_left <= ring_data[47:37];
           end
           RING_KILL: begin
@@ -324,7 +293,6 @@ module zdec_ring_receiver
       if (take && dropping) begin
         if (ring_kind == RING_INFO) begin
           info_valid <= 1'b1;
-          info_early <= ring_data[63];
           b_left <= ring_data[47:37];
         end
         if (ring_kind == RING_OFFSETS)

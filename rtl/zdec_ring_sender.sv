@@ -33,14 +33,13 @@ module zdec_ring_sender
   input  logic [6:0]  kept_total,         // both headers included
 
   // EXECUTOR
-  input  logic        exec_started,
   input  logic        exec_done,
   input  logic        window_known,       // base and history of the unit are known
   input  logic        size_known,         // output size known before the executor ends
   input  logic [17:0] size_early,
+  input  logic        offsets_final,      // every sequence resolved and checked
   input  logic [12:0] base,
   input  logic [13:0] history,
-  input  logic [13:0] out_size,
   input  logic [10:0] written_words,
   input  logic [13:0] rep_1,
   input  logic [13:0] rep_2,
@@ -81,11 +80,9 @@ module zdec_ring_sender
     STATE_FORWARD,
     TAIL_START,
     EARLY_INFO,
+    OFFSETS,
     EARLY_B,
     TAIL_A,
-    OFFSETS,
-    INFO,
-    TAIL_B,
     KILL,
     FINISHED
   } state_t;
@@ -143,11 +140,9 @@ module zdec_ring_sender
   );
 
   // WORD COUNTS
-  // A unit that knows its base, history and output size by the time its executor starts sends the window
-  // description first, then the older window in address order, its own output and the offsets last, so the
-  // next lane has the whole window when it starts. Otherwise the older window follows the offsets and the
-  // description, newest word first.
-  logic        early;
+  // Once its sequences are resolved and checked, a unit sends the window description and its final offsets,
+  // then the older window in address order and its own output as it is written. The next lane's executor
+  // starts on the offsets and waits for window words one by one.
   logic        go_early;
   logic [13:0] size;
   logic [10:0] a_total;
@@ -158,8 +153,8 @@ module zdec_ring_sender
   logic [4:0]  huf_words;
   logic [1:0]  fse_tables;
 
-  assign go_early = window_known && size_known && size_early <= 18'd8192 && !unit_error;
-  assign size = early ? size_early[13:0] : out_size;
+  assign go_early = window_known && size_known && offsets_final && size_early <= 18'd8192 && !unit_error;
+  assign size = size_early[13:0];
   assign a_total = 11'(({11'd0, base[2:0]} + {1'b0, size} + 14'd7) >> 3);
   assign history_sum = 14'(({1'b0, history} + {1'b0, size}));
   assign window_full = {1'b0, history} + {1'b0, size} >= 15'd8192;
@@ -219,10 +214,6 @@ module zdec_ring_sender
         TAIL_A: begin
           read_slot = base[12:3] + read_index[9:0];
           read_issue = read_index < written_words;
-        end
-        TAIL_B: begin
-          read_slot = 10'(b_start + b_count[9:0] - 10'd1 - read_index[9:0]);
-          read_issue = read_index < b_count && !pending(read_slot, pending_slot, pending_words);
         end
         default: begin
         end
@@ -310,23 +301,14 @@ module zdec_ring_sender
           queue_push = item_capture && capture_index[1:0] == 2'd3;
           queue_push_data = {RING_STATE_DATA, fse_exp_data, pack[63:16]};
         end
-        TAIL_START: begin
-          queue_push = exec_started && !go_early;
-          queue_push_data = {RING_TAIL_START, 54'd0, base[12:3]};
-        end
         EARLY_INFO: begin
           queue_push = 1'b1;
-          queue_push_data = {RING_INFO, 1'b1, 15'd0, 11'(b_count + a_total), b_start,
+          queue_push_data = {RING_INFO, 16'd0, 11'(b_count + a_total), b_start,
                              window_full ? 14'd8192 : history_sum, 13'(base + 13'(size))};
         end
         OFFSETS: begin
           queue_push = 1'b1;
           queue_push_data = {RING_OFFSETS, 16'd0, 2'd0, rep_3, 2'd0, rep_2, 2'd0, rep_1};
-        end
-        INFO: begin
-          queue_push = 1'b1;
-          queue_push_data = {RING_INFO, 16'd0, b_count, b_start,
-                             window_full ? 14'd8192 : history_sum, 13'(base + 13'(out_size))};
         end
         KILL: begin
           queue_push = 1'b1;
@@ -351,7 +333,6 @@ module zdec_ring_sender
       table_number <= '0;
       state_sent <= 1'b0;
       returned_index <= '0;
-      early <= 1'b0;
     end else begin
       item_issue <= 1'b0;
       item_capture <= item_issue;
@@ -468,16 +449,16 @@ module zdec_ring_sender
 
         TAIL_START: begin
           read_index <= '0;
-          if (unit_error) begin
+          if (unit_error)
             state <= KILL;
-          end else if (go_early) begin
-            early <= 1'b1;
+          else if (go_early)
             state <= EARLY_INFO;
-          end else if (exec_started && queue_push) begin
-            state <= TAIL_A;
-          end
         end
         EARLY_INFO: begin
+          if (queue_push)
+            state <= OFFSETS;
+        end
+        OFFSETS: begin
           if (queue_push)
             state <= EARLY_B;
         end
@@ -495,22 +476,8 @@ module zdec_ring_sender
             if (reads_in_flight == 3'd0 && !hist_req && !snoop_take)
               state <= KILL;
           end else if (exec_done && read_index == a_total && reads_in_flight == 3'd0 && !hist_req && !snoop_take) begin
-            state <= OFFSETS;
-          end
-        end
-        OFFSETS: begin
-          if (queue_push)
-            state <= early ? FINISHED : INFO;
-        end
-        INFO: begin
-          if (queue_push) begin
-            state <= TAIL_B;
-            read_index <= '0;
-          end
-        end
-        TAIL_B: begin
-          if (read_index == b_count && reads_in_flight == 3'd0 && !hist_req)
             state <= FINISHED;
+          end
         end
         KILL: begin
           if (queue_push) begin

@@ -9,6 +9,19 @@ module zdec_seq_decoder (
   input  logic [13:0] block_size,
   input  logic [13:0] seq_offset,
   input  logic [13:0] lit_base,           // multiple of 8
+  input  logic        cancel,             // unit error
+
+  // REPEAT OFFSETS
+  input  logic        offsets_valid,      // predecessor's offsets and window known
+  input  logic [13:0] rep_in_1,
+  input  logic [13:0] rep_in_2,
+  input  logic [13:0] rep_in_3,
+  input  logic [13:0] history,
+  input  logic [13:0] lit_size,
+  output logic        resolve_error,
+  output logic [13:0] rep_out_1,
+  output logic [13:0] rep_out_2,
+  output logic [13:0] rep_out_3,
   output logic        busy,
   output logic        done,
   output logic        hist_free,
@@ -179,9 +192,12 @@ module zdec_seq_decoder (
   logic [7:0]   engine_ll_addr;
   logic [7:0]   engine_ml_addr;
   logic [7:0]   engine_of_addr;
+  logic         engine_record_valid;
+  logic [63:0]  engine_record_data;
+  logic         engine_record_overflow;
+  logic         engine_record_take;
   logic         record_valid;
   logic [63:0]  record_data;
-  logic         record_overflow;
   logic         record_take;
 
   // MATCH LENGTH SUM
@@ -556,12 +572,38 @@ module zdec_seq_decoder (
     .ll_rdata     (ll_rdata),
     .ml_rdata     (ml_rdata),
     .of_rdata     (of_rdata),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_overflow (record_overflow),
-    .record_take  (record_take),
+    .record_valid (engine_record_valid),
+    .record_data  (engine_record_data),
+    .record_overflow (engine_record_overflow),
+    .record_take  (engine_record_take),
     .error        (engine_error)
   );
+
+  // RESOLVE PASS
+  zdec_seq_resolve u_resolve (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (start && state == S_IDLE),
+    .cancel        (cancel),
+    .offsets_valid (offsets_valid),
+    .rep_in_1      (rep_in_1),
+    .rep_in_2      (rep_in_2),
+    .rep_in_3      (rep_in_3),
+    .history       (history),
+    .lit_size      (lit_size),
+    .in_valid      (engine_record_valid),
+    .in_data       (engine_record_data),
+    .in_overflow   (engine_record_overflow),
+    .in_take       (engine_record_take),
+    .out_valid     (record_valid),
+    .out_data      (record_data),
+    .out_take      (record_take),
+    .error         (resolve_error),
+    .rep_out_1     (rep_out_1),
+    .rep_out_2     (rep_out_2),
+    .rep_out_3     (rep_out_3)
+  );
+
 
   // The copy runs from the top word down, as the engine reads, so decoding starts
   // once the top word is copied and a fetch waits only for words not yet copied.
@@ -576,12 +618,11 @@ module zdec_seq_decoder (
   assign lb_free = !lb_req || lb_gnt;
   assign copy_pop = lb_free && copy_active && copy_fifo_count != 3'd0;
   assign fetch_load = lb_free && !copy_pop && state == S_DECODE && fetch_want && {1'b0, fetch_addr} >= copied_floor;
-  assign bypass = state == S_DECODE && record_valid && !record_overflow && queue_count == 11'd0 && out_inflight == 2'd0 &&
+  assign bypass = state == S_DECODE && record_valid && queue_count == 11'd0 && out_inflight == 2'd0 &&
                   out_count != 2'd2;
   assign queue_pop = lb_free && !copy_pop && !fetch_load && state == S_DECODE && queue_count != 11'd0 &&
                      {1'b0, out_count} + {1'b0, out_inflight} < 3'd2;
   assign queue_push = lb_free && !copy_pop && !fetch_load && !queue_pop && !bypass && state == S_DECODE && record_valid &&
-                      !record_overflow &&
                       queue_count != queue_capacity;
   assign record_take = queue_push || bypass;
 

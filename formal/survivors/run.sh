@@ -234,7 +234,7 @@ breaks lane_output_in_flight formal/survivors/lane_output_in_flight.sv \
 
 # zdec_fse_builder.sv:303, symbol cleared by a start in any state
 proof seq_decoder_build_start 6 zdec_seq_decoder "$boxes" \
-  "rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv $models rtl/zdec_seq_decoder.sv formal/survivors/seq_decoder_build_start.sv"
+  "rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_seq_resolve.sv rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv $models rtl/zdec_seq_decoder.sv formal/survivors/seq_decoder_build_start.sv"
 breaks seq_decoder_build_start rtl/zdec_seq_decoder.sv \
   's/build_start\[t\] = state == S_PREPARE \&\& !build_active\[t\] \&\& /build_start[t] = state == S_PREPARE \&\& /' 20
 
@@ -273,7 +273,7 @@ breaks lit_decoder_hold rtl/zdec_lit_decoder.sv \
   's/^          if (start) begin$/          if (start || first_unit) begin/'
 
 proof seq_decoder_hold 6 zdec_seq_decoder "$boxes" \
-  "rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv $models rtl/zdec_seq_decoder.sv formal/survivors/decoder_hold.sv formal/survivors/seq_decoder_hold.sv"
+  "rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_seq_resolve.sv rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv $models rtl/zdec_seq_decoder.sv formal/survivors/decoder_hold.sv formal/survivors/seq_decoder_hold.sv"
 breaks seq_decoder_hold rtl/zdec_seq_decoder.sv \
   's/^          if (fse_state_ready) begin$/          if (fse_state_ready) begin\n            seq_oversized <= 1'"'"'b0;/' 30
 
@@ -286,7 +286,7 @@ lane_boxes="--blackboxed-module zdec_ram_256x64 --blackboxed-module zdec_ram_256
 for unit in zdec_lit_decoder zdec_seq_decoder zdec_exec zdec_ring_receiver zdec_ring_sender; do
   lane_boxes+=" --blackboxed-module $unit"
 done
-lane_units="rtl/zdec_huf_fse_weights.sv rtl/zdec_huf_table_builder.sv rtl/zdec_huf_stream.sv rtl/zdec_lit_writer.sv rtl/zdec_lit_decoder.sv rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_seq_decoder.sv rtl/zdec_exec_stream.sv rtl/zdec_exec.sv rtl/zdec_ring_receiver.sv rtl/zdec_ring_sender.sv"
+lane_units="rtl/zdec_huf_fse_weights.sv rtl/zdec_huf_table_builder.sv rtl/zdec_huf_stream.sv rtl/zdec_lit_writer.sv rtl/zdec_lit_decoder.sv rtl/zdec_fse_builder.sv rtl/zdec_seq_header.sv rtl/zdec_seq_engine.sv rtl/zdec_seq_resolve.sv rtl/zdec_seq_decoder.sv rtl/zdec_exec_stream.sv rtl/zdec_exec.sv rtl/zdec_ring_receiver.sv rtl/zdec_ring_sender.sv"
 proof lane_output_clear 4 zdec_lane "$lane_boxes --allow-use-before-declare" \
   "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv formal/survivors/clock_gate_box.sv $models rtl/zdec_ram_256x64.sv rtl/zdec_ram_256x32.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_lane_arbiter.sv rtl/zdec_lane_block_writer.sv $lane_units rtl/zdec_lane_output.sv rtl/zdec_lane.sv formal/survivors/lane_output_clear.sv"
 cuts lane_output_clear "u_block_buffer u_ring_in_buffer"
