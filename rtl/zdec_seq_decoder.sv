@@ -585,6 +585,7 @@ module zdec_seq_decoder (
     .rst_n         (rst_n),
     .clear         (start && state == S_IDLE),
     .cancel        (cancel),
+    .decoding      (state == S_DECODE),
     .offsets_valid (offsets_valid),
     .rep_in_1      (rep_in_1),
     .rep_in_2      (rep_in_2),

@@ -4,6 +4,7 @@ module zdec_seq_resolve (
   input  logic        rst_n,
   input  logic        clear,              // new unit
   input  logic        cancel,             // unit error
+  input  logic        decoding,           // the engine's records belong to this unit
 
   // UNIT
   input  logic        offsets_valid,      // predecessor's offsets and window known
@@ -61,7 +62,6 @@ module zdec_seq_resolve (
   logic [13:0] next_3;
   logic        beyond_window;
   logic        bad;
-  logic        room;
   logic        resolve;
 
   assign ll = in_data[15:0];
@@ -116,26 +116,12 @@ module zdec_seq_resolve (
       bad = 1'b1;
   end
 
-  // after a unit error the records only drain
-  assign room = !out_valid || out_take;
-  assign resolve = in_valid && !in_overflow && room && offsets_valid && !error && !cancel;
-  assign in_take = (resolve && !bad) || (cancel && in_valid && !in_overflow && room);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      out_valid <= 1'b0;
-    end else begin
-      if (out_take)
-        out_valid <= 1'b0;
-      if (in_take)
-        out_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_take)
-      out_data <= cancel ? in_data : {17'd0, offset, ml, ll};
-  end
+  // After a unit error the records drain unchecked, to the queue while the unit decodes and dropped after,
+  // so that no record is left in the engine for the next unit.
+  assign resolve = decoding && in_valid && !in_overflow && offsets_valid && !error && !cancel;
+  assign out_valid = (resolve && !bad) || (decoding && cancel && in_valid && !in_overflow);
+  assign out_data = cancel ? in_data : {17'd0, offset, ml, ll};
+  assign in_take = (out_valid && out_take) || (!decoding && cancel && in_valid && !in_overflow);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -146,7 +132,7 @@ module zdec_seq_resolve (
     end else begin
       if (resolve && bad)
         error <= 1'b1;
-      if (resolve && !bad) begin
+      if (resolve && !bad && out_take) begin
         resolved_any <= 1'b1;
         rep_1 <= next_1;
         rep_2 <= next_2;
