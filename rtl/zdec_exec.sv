@@ -100,7 +100,7 @@ module zdec_exec (
   // word with its predecessor, so it copies nothing until the tail is loaded.
   logic        tail_wait;
   logic        tail_load;
-  logic [4:0]  produced;                  // output bytes, up to 16
+  logic [1:0]  tail_words;                // whole words copied before the tail, up to 2
   logic [1:0]  init_issued;
   logic [1:0]  init_received;
   logic [1:0]  init_words;
@@ -692,7 +692,7 @@ module zdec_exec (
       else if (cur_from_ring)
         first_ready = match_available >= first_take;
       else
-        first_ready = !(tail_wait && produced < 5'd16);
+        first_ready = !(tail_wait && tail_words != 2'd2);
     end
 
     for (int i = 0; i < 8; i++) begin
@@ -732,7 +732,7 @@ module zdec_exec (
     end
 
     advance = first_ready && wq_count != 3'(WQ_DEPTH) && !tail_load
-              && !(tail_wait && produced < 5'd16 && first_take + (second ? second_take : 4'd0) != 4'd8);
+              && !(tail_wait && tail_words != 2'd2 && first_take + (second ? second_take : 4'd0) != 4'd8);
     second = second && advance;
     take = advance ? first_take + (second ? second_take : 4'd0) : 4'd0;
 
@@ -840,10 +840,10 @@ module zdec_exec (
           recent[j] <= init_window[8 * (j + int'(base_offset)) +: 8];
         for (int j = 0; j < 8; j++)
           staging[j] <= init_data[2][8*j +: 8];
-      end else if (produced == 5'd0) begin
+      end else if (tail_words == 2'd0) begin
         for (int j = 0; j < 16; j++)
           recent[j] <= init_window[8*j +: 8];
-      end else if (produced == 5'd8) begin
+      end else if (tail_words == 2'd1) begin
         for (int j = 0; j < 8; j++)
           recent[j] <= init_window[8 * (j + 8) +: 8];
       end
@@ -905,14 +905,14 @@ module zdec_exec (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       tail_wait <= 1'b0;
-      produced <= '0;
+      tail_words <= '0;
     end else begin
       if (start)
         tail_wait <= history != 14'd0;
       if (tail_load)
         tail_wait <= 1'b0;
-      if (advance)
-        produced <= (produced + {1'b0, take} >= 5'd16) ? 5'd16 : produced + {1'b0, take};
+      if (advance && tail_wait && tail_words != 2'd2)
+        tail_words <= tail_words + 2'd1;
     end
   end
 

@@ -592,6 +592,7 @@ module zdec_seq_decoder (
     .rep_in_3      (rep_in_3),
     .history       (history),
     .lit_size      (lit_size),
+    .match_total   (match_total),
     .in_valid      (engine_record_valid),
     .in_data       (engine_record_data),
     .in_overflow   (engine_record_overflow),

@@ -13,6 +13,7 @@ module zdec_seq_resolve (
   input  logic [13:0] rep_in_3,
   input  logic [13:0] history,
   input  logic [13:0] lit_size,
+  input  logic [16:0] match_total,        // of the records passed on
 
   // DECODED RECORDS
   input  logic        in_valid,
@@ -38,7 +39,7 @@ module zdec_seq_resolve (
   logic [13:0] rep_1;
   logic [13:0] rep_2;
   logic [13:0] rep_3;
-  logic [17:0] position;
+  logic [17:0] position;                  // output before the record
   logic [17:0] lits_used;
 
   logic [13:0] cur_1;
@@ -64,6 +65,7 @@ module zdec_seq_resolve (
   logic        bad;
   logic        resolve;
 
+  assign position = lits_used + {1'b0, match_total};
   assign ll = in_data[15:0];
   assign ml = in_data[31:16];
   assign ofv = in_data[63:32];
@@ -127,7 +129,6 @@ module zdec_seq_resolve (
     if (!rst_n || clear) begin
       error <= 1'b0;
       resolved_any <= 1'b0;
-      position <= '0;
       lits_used <= '0;
     end else begin
       if (resolve && bad)
@@ -137,7 +138,6 @@ module zdec_seq_resolve (
         rep_1 <= next_1;
         rep_2 <= next_2;
         rep_3 <= next_3;
-        position <= position + {2'b00, ll} + {2'b00, ml};
         lits_used <= lits_used + {2'b00, ll};
       end
     end
