@@ -201,27 +201,27 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Error after the offsets. U2 on lane 2 has a first sequence with literal length 0 and Offset_Value 3 while its inherited repeat offset 1 is 1. The resolve pass writes offset 0 and sends the offsets and info beats to lane 3. U3 starts executing. U2's executor then finds offset 0 and must send a kill, which by section Ring messages never follows the offsets, so lane 3 flags a protocol error. The same happens when a kept Huffman stream of an oversized U2 raises ``lit_error`` in phase 4. U3's executor waits for U2 output words that will never be formed, and no rule stops a running executor on a kill, so lane 3 never goes idle and the merge waits for U3 forever. If lane 3 passes the kill on, lane 4 gets a kill after U3's offsets too.
      - high
      - Adopted in the plan (Rate steps, Resolve pass): every executor check is made in the resolve pass, the offsets and info beat go when the last record is resolved and checked, and a unit with kept literal streams sends them only once every literal word is ready.
-     - Not yet. C4 is not built. Planned: the protocol-model check proposed here and the two testbench cases.
+     - Built in C4 (commit 69464cd): the resolve pass makes every check, and the window description and offsets wait for kept literal streams and for the decoded size. Chain test case ``errors`` (offset 0 from offset value 3 in two frames, literals run out, offset 8,193, a block of 8,200 bytes, an offset before the frame, each in mid-chain) and case ``kept`` (a corrupt kept stream in mid-chain in three frames) pass on that commit. The protocol-model check is not written.
    * - S2
      - Second end beat. Same start as S1, with U3 only 16 bytes long, so it has finished before U2's error. The merge reaches lane 3 one cycle after U2's error beat and takes U3's two beats and its normal end beat. The kill reaches lane 3 some cycles later over the ring. The rule "a lane that takes a kill drops the unit and ends with ``out_error``" would give a second end beat. The merge reads it as lane 3's next unit U9, so U9 and every later unit on the output are shifted by one.
      - high
      - Adopted (Overlapped executors): every unit gives the merge exactly one end beat, whatever reaches its ring input after it.
-     - Not yet (C4 not built). Planned: the testbench case proposed here.
+     - Holds in C4 as built, because a unit starts only on its predecessor's offsets and no kill follows them (S1). No case of its own.
    * - S3
      - Record queue too small for a full resolve pass. The executor runs only after the pass has resolved every record, so all records of the block must be in the queue at once. An 8 KiB block with 4,000 literals (500 words) and a bitstream of 250 words leaves 274 record words, but it can hold 700 sequences. The sequences decoder stops at a full queue, the pass never ends, the executor never starts and the engine stops. A block of more than 1,020 sequences can never fit.
      - high
      - Adopted (Resolve pass): each record is resolved as it is decoded and the executor starts on the first resolved record.
-     - Not yet (C4 not built). Planned: the two testbench blocks proposed here.
+     - Built in C4: records are resolved as they are decoded and the executor takes them from the queue. The locked case ``exec_queue`` (863 to 893 sequences a block) and the long frame pass on commit 69464cd.
    * - S4
      - Resolve pass of a killed unit. U2 is corrupt in phase 2 and sends a kill before its offsets. U3's sequences decoder has decoded its records and waits for U2's offsets to start the resolve pass. No rule lets the kill end that wait, and "the decoders run to done" cannot complete, so lane 3 is never idle and never takes its next unit.
      - medium
      - Adopted (Resolve pass): a unit error cancels the sequences decoder as it does the literals decoder.
-     - Not yet (C4 not built). Planned: the testbench case proposed here.
+     - Built in C4: after a unit error the resolve pass drains the records unchecked. Chain case ``errors`` has blocks behind each faulty block in the same frame, whose lanes take the kill before any offsets, and passes on commit 69464cd.
    * - S5
      - Unit off the word grid with overlapped executors. U3 has 1,021 bytes from position 3,072, so U4 starts at ``b`` = 4,093 and shares word 511 with U3's last five bytes. U4's executor starts while U3's executor is at its word 450. It reads word 511 before it starts, which still holds stale data, merges its own three bytes and writes it. When U3's word 511 arrives, the drop rule of C9 drops it because the slot has been written. Lane 4 then holds stale bytes 4,088 to 4,092, forwards them as its own output, and a match of U4 with offset 3 at its start takes them from the register of recent bytes, so wrong bytes reach the output. The last word of a unit has the mirror fault when ``h + n`` is at least 8,192. The oldest window bytes above the unit end are dropped and the read-modify-write uses stale data.
      - high
      - Adopted (Overlapped executors): the shared boundary word is merged only after the predecessor's last word has arrived, and an inherited word is dropped only when all eight of its bytes are covered.
-     - Not yet (C4 not built). Planned: the protocol-model pair and the 1,021-byte testbench frame.
+     - Built in C4 in a stricter form: a unit that starts inside a word copies nothing until the predecessor's last words have arrived and are loaded, and C4 drops no inherited word. Chain case ``boundary`` (block starts at every residue mod 8, first matches into the block before, units of 1,025 words) passes on commit 69464cd. It found that a 1,025-word unit described its window one slot too high, which is fixed in commit a0dabfc. The protocol-model pair is not written.
    * - S6
      - Entropy state overwritten after the early release. U0 on lane 0 has a Huffman tree and ends frame A's first unit. The input pauses, so U0 is merged and lane 0 is released (C8) before U1 arrives. U1 is treeless. Five one-block RLE frames follow (U2 to U6), and U6 with a tree of its own reaches lane 0 about 50 cycles after U1. The import of 255 weights at one a cycle takes longer than that. U6's literals decoder writes the weight buffer that U0's export still reads, so U1 builds its table from U6's weights and decodes wrong literals. The FSE export is lost the same way, which the section Sequences section decoder, Entropy state, forbids.
      - high
@@ -251,7 +251,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Arrival of window words is not tracked. The info beat gives one range and a count, and the early and late orders give fixed word orders. C9 sends own and inherited words mixed, and some wait in side buffers, so a range cannot say which words are in. The slot rule ("an output word is written only after the window word of its own slot has arrived") also hangs if "arrived" means written, because C9 drops exactly those words.
      - medium
      - Adopted (Overlapped executors): a map of 1,024 bits a unit marks each window word arrived or dropped, and both executor waits test it.
-     - Not yet (C4 not built). Planned: out-of-order arrival in the lane model.
+     - Not needed in C4 as built, where the window arrives in address order and the words still to come are one range. Needed with C9.
    * - S12
      - Side-buffer entries at a kill or an abort. Lane 2 holds ten words for lane 3 in its side buffer when U1's kill reaches it. Lane 2 passes the kill on, and the ten words are then sent after the kill, or to lane 3's next unit after lane 2 is released. An abort unit on lane 4 whose old forward is still running also makes U3's words wait, though it drops them all.
      - medium
@@ -266,7 +266,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - P5 write queue of 12 against the register copy of eight output words. At most 13 output words are unwritten, and the claim that older words are in the ring no longer holds. A match whose source is 9 to 13 words back while the queue holds nine or more words reads the slot before it is written and gets stale data. With C4 the ring receiver writes at a higher priority than the executor, so deep queues are common. The plan states this rule twice in different forms (the write queue in section Buffer ownership, the eight-word copy in the Executor section).
      - medium
      - Adopted (Rate steps): the register copy of recent output words grows to 13 when the write queue grows to 12 (C4), and P5 keeps the present queues. The rule is stated once when that RTL is built.
-     - Not yet (C4 not built). Planned: match at 72 to 104 bytes with the write bank held.
+     - Not applicable to C4 as built, which keeps the write queue of six and the eight-word copy.
    * - S15
      - Stream end at the start of the checksum. A frame with a checksum flag ends with tlast in the last block's final beat, so no checksum byte arrives. If the parser treats this as an end between blocks, an abort unit follows the last unit and waits for a handoff that never comes. With one to three checksum bytes, the rule "fewer than 4 bytes are left at the end of a stream" can send them out again as a software packet, giving an extra packet and status entry.
      - medium
@@ -281,7 +281,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Contradictions with 1.0 text that was not withdrawn. The release rule of section Buffer ownership ("an earlier release loses the tail") and the lane's Unit sequence conflict with C8. "Ring input for the window never waits for ring output" conflicts with the C9 side buffer. "A killed unit gives no data" and "never follows the offsets" conflict with C4. The early and late orders conflict with C9. The step is labelled C8 in its heading and C9 in the table.
      - low
      - Step names fixed (C8 has its own row). Sections Buffer ownership, Ring messages and the lane's Unit sequence are rewritten with the C4, C8 and C9 RTL.
-     - Review of the revised plan, not yet done.
+     - Sections Ring messages and Buffer ownership were rewritten for C4 with commit 69464cd. The lane's Unit sequence is unchanged by C4. No review of the revised text has been made.
    * - S18
      - Output port handover under back-pressure (P4). The merge takes U5 at the write port, stops for ``m_axis_tready``, then resumes by reading back. No rule says when it changes back to the write port. A word written in the cycle the read pointer reaches it can be given twice or not at all.
      - low
@@ -291,7 +291,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Rate claims not supported by the rules. Own words go first, but the successor's first output words need the oldest window words (slot rule), so a successor at ``h`` = 8,192 waits until its predecessor has finished. The resolve pass needs a read and a write of the literal buffer for every record on one decoder port. Inherited words read back at priority 8 are starved while an executor and the ring receiver hold all four banks.
      - low
      - Partly adopted: words that the successor needs next go first. The resolve pass's port budget is set when C4 is designed, and the C4 and C9 figures are to be checked with the testbench.
-     - Rate model structures C10 onwards (run record 17). Testbench rates after C4 and C9, not yet.
+     - Rate model structures C10 onwards (run record 17). The locked testbench gives 7.397 / 7.439 after C4 (commit 69464cd), against the model's 7.498 / 7.557 for that structure. C9 is not built.
 
 
 The review of the rate steps also worked these cases through and found the plan sound in them:

@@ -60,7 +60,7 @@ A lane holds one unit at a time and takes it through the phases below. Phase 1 o
      - tables built from the block's own descriptions or from the entropy state message, literals decoded into the literal buffer, the sequence bitstream copied behind them, sequences decoded into the free space
      - the compressed block until phase 2 has read it
    * - 3 window
-     - the window arrives over the ring, the predecessor's own output first
+     - the window arrives over the ring in address order, oldest word first
      - the window
    * - 4 execute
      - the remaining sequences decoded and every sequence executed against the history, each output word written to the history ring, the merge and the ring
@@ -69,12 +69,12 @@ A lane holds one unit at a time and takes it through the phases below. Phase 1 o
      - the merge reads the finished unit back, the ring sender finishes the tail
      - the window and the unit's output
 
-Phase 4 starts once the predecessor's offsets and window description have arrived and the first sequence record is ready, and it stalls only where a rule below requires it. Phases 3 and 4 overlap, because the older part of the window can still be arriving. Huffman literals are decoded in phase 2, raw literals are copied and RLE literals keep their one byte. When the decoded literals and the sequence bitstream would not fit in 8 KiB together, the compressed literal section is moved to the literal buffer instead and decoded in phase 4, one stream at a time (the compressed block never exceeds 8 KiB). A raw or RLE block skips the table work but still forwards the entropy state it inherited.
+Phase 4 starts once the predecessor's offsets and window description have arrived and the first sequence record is ready, and it stalls only where a rule below requires it. Phases 3 and 4 overlap, because the window, and the predecessor's own output last of all, can still be arriving while the predecessor executes. The sequences decoder resolves each record's offset in phase 2 (see *Rate steps*), so the offsets that a unit hands on are known before its executor ends. Huffman literals are decoded in phase 2, raw literals are copied and RLE literals keep their one byte. When the decoded literals and the sequence bitstream would not fit in 8 KiB together, the compressed literal section is moved to the literal buffer instead and decoded in phase 4, one stream at a time (the compressed block never exceeds 8 KiB). A raw or RLE block skips the table work but still forwards the entropy state it inherited.
 
 Ring messages
 -------------
 
-A handoff is sent by every unit that is neither the last of its frame nor an abort unit. It consists of the messages below, in this order. The window that it carries is the last min(8 KiB, frame bytes so far) bytes of the frame, because the lane port gives no window size. A sender sends its own output first, because the next block's short matches reach into it most, and the older part of the window after its offsets.
+A handoff is sent by every unit that is neither the last of its frame nor an abort unit. It consists of the messages below, in this order. The window that it carries is the last min(8 KiB, frame bytes so far) bytes of the frame, because the lane port gives no window size. The window goes in address order, oldest word first, so the receiver's words still to come are always one range of slots, and the sender's own output comes last, as its executor writes it.
 
 .. list-table::
    :header-rows: 1
@@ -87,28 +87,28 @@ A handoff is sent by every unit that is neither the last of its frame nor an abo
      - state head, state data
      - the sender's tables are known (for an inherited state, once it has arrived)
      - Huffman weights and the FSE table descriptions in use
-   * - own output
-     - tail start, tail
-     - the sender's executor has started, each word once written
-     - start address, then the unit's output as aligned words
-   * - offsets
-     - offsets
-     - every sequence is executed and the own output is sent
-     - the three repeat offsets
    * - window description
      - info
-     - after the offsets
-     - the history length and the older words still to follow
+     - every sequence of the unit is resolved and checked, and nothing can fail it any more
+     - the history length, the first slot and the number of window words to follow
+   * - offsets
+     - offsets
+     - behind the window description
+     - the three repeat offsets after the unit's last sequence
    * - older window
      - tail
      - each word once it is in the sender's history ring
-     - the rest of the window, oldest first
+     - the inherited words that the unit's output leaves in the window, oldest first
+   * - own output
+     - tail
+     - each word once written
+     - the unit's output as aligned words
    * - kill
      - kill
      - the sender's block is corrupt or the sender was killed
      - none
 
-A kill replaces whatever part of the handoff has not been sent, and never follows the offsets. A unit that is first in its frame takes no ring input. A message that the receiver does not expect at that point is a protocol error, which the testbench checks on every ring hop.
+A kill replaces whatever part of the handoff has not been sent, and never follows the offsets. A compressed unit sends its window description only once its literal streams, kept ones included, are decoded without error and its decoded size is known to be at most 8,192 bytes. A unit that starts inside a word and ends 8,192 bytes later covers 1,025 words, and its last word takes the slot of its first, so its window starts at its own first word. A unit that is first in its frame takes no ring input. A message that the receiver does not expect at that point is a protocol error, which the testbench checks on every ring hop.
 
 Every lane maps frame byte position p to history byte address p mod 8,192, so a tail word keeps its address from lane to lane. When a block ends inside a word, the receiving lane merges its first output bytes into that inherited word by one read-modify-write.
 
@@ -123,6 +123,7 @@ History ring:
 - Window words are written only after phase 2 has read the last compressed word, because both occupy the same addresses. The entropy state is taken as soon as the unit has started, into buffers at the table builders. A compressed block stays in the ring until its tables are known, because its literals are decoded out of it, so an entropy state held back behind the window deadlocks.
 - A raw or RLE unit keeps the entropy state that it forwards in its history ring, so its window words wait until that state has been sent. This is the only place where ring input waits for ring output, and it cannot deadlock, because the next lane takes an entropy state as soon as its unit has started.
 - Execution starts only after the predecessor's offsets and window description have arrived (at once for a first unit). A frame's starting repeat offsets would otherwise be used.
+- The predecessor's last words (the two or three words before and at the unit's base) arrive last. Until they are loaded into the executor's recent bytes, a unit that starts inside a word copies nothing, because its first word holds the predecessor's last bytes, and a unit on a word boundary copies its first 16 bytes only in whole words and holds a match of offset 16 or less there.
 - A match whose source is an older window word that has not arrived stalls.
 - An output word is written only after the window word that its address held (frame position minus 8,192) has arrived. Otherwise a late window word lands on newer output.
 - A match whose source is the unit's own output reads it from the executor's write queue while it waits there, and from the history ring once it is written.
@@ -310,6 +311,14 @@ Overlapped executors (C4):
 - An output word is written only after the window word of its own slot has arrived or been dropped. A match whose source lies in the window waits, word by word, for the words it reads, including the predecessor's output that is not yet formed.
 - The word that a unit shares with its predecessor (a boundary inside a word) is merged only after the predecessor's last word has arrived, and the register of recent bytes is loaded from it then. An inherited word is dropped only when the unit's output covers all eight of its bytes.
 - Every unit gives the merge exactly one end beat, whatever reaches its ring input after that beat.
+
+C4 as built (commit 69464cd) differs from these rules in three places, each because the window still arrives in address order until C9:
+
+- No arrival map is kept. The words still to arrive are one range of slots (``pending_slot`` and ``pending_words`` of the ring receiver), and both executor waits and the write queue test that range.
+- The predecessor's last words arrive last, so the recent bytes are loaded from them late, under the rule in *Buffer ownership*. A unit that starts inside a word therefore gains nothing from the overlap.
+- The write queue keeps six places and the register copy of recent output words keeps eight. The byte-queue copy engine and the longer queues of C3 are not built.
+
+The locked testbench gives 7.397 bytes a cycle on the workload and 7.439 on the long frame for this step, and the rate model 7.498 and 7.557 for the same structure without the tail rule. The output port taking the head unit's words at the write port (P4) was tried on top of it and gave 7.400 and 7.439, so it was not kept.
 
 Lane release before the forward (C8):
 
