@@ -582,14 +582,14 @@ bad copy may edit more than one file.
        start, ``done``, ``error``, ``out_size`` and ``written_words`` change
        only while busy and hold once done, ``error`` never falls,
        ``written_words`` steps by one, and ``hist_wr_req`` is high only while
-       busy.
+       busy and never with ``done``.
      - queued words also written in FINISHED (found at step 9)
    * - ``ring_sender_done``
      - ``zdec_ring_sender``
      - After a clear or reset edge, ``done`` and ``hist_req`` are 0. ``done``
        then holds until the next such edge, and ``hist_req`` is low while
        ``done`` is high.
-     - ``done`` also in TAIL_B (found at step 10)
+     - ``done`` also in TAIL_A (found at step 9)
    * - ``ring_receiver_hold``
      - ``zdec_ring_receiver``
      - After a clear or reset edge, ``handoff_done``, ``killed`` and
@@ -598,16 +598,17 @@ bad copy may edit more than one file.
        implies ``busy``, and no request rises while ``handoff_done`` is high.
      - ``base`` also loaded by RING_OFFSETS (found at step 3)
    * - ``lit_decoder_hold``
-     - ``zdec_lit_decoder``, checker ``decoder_hold``
+     - ``zdec_lit_decoder``, checkers ``decoder_hold`` and ``lit_size_hold``
      - ``busy`` rises only at a start, ``done`` comes once a start and after
        a busy cycle, and from ``done`` to the next start ``lit_error`` and
-       ``lit_oversized`` do not fall.
+       ``lit_oversized`` do not fall and ``lit_size`` holds.
      - IDLE also left on ``first_unit`` (found at step 2)
    * - ``seq_decoder_hold``
-     - ``zdec_seq_decoder``, checker ``decoder_hold``
+     - ``zdec_seq_decoder``, checkers ``decoder_hold`` and
+       ``seq_resolve_hold``
      - ``hist_req`` implies ``busy``, ``done`` comes once a start and after a
-       busy cycle, and ``seq_error`` and ``seq_oversized`` fall only at a
-       start.
+       busy cycle, and ``seq_error``, ``seq_oversized`` and ``resolve_error``
+       fall only at a start.
      - ``seq_oversized`` cleared with ``done`` in S_WAIT_STATE (found at step
        18)
    * - ``lane_output_clear``
@@ -696,12 +697,18 @@ unit by the proof named, except where marked as read.
   while it is busy, ``written_words`` never wraps past 2,047, and once done
   without an error it has written at most (``base[2:0]`` + ``out_size`` + 7)
   / 8 words.
-- Literals decoder: ``lit_decoder_hold``. Read: ``hist_req`` is high only
-  while it is busy.
-- Sequences decoder: ``seq_decoder_hold``. Read: ``busy`` rises only at a
-  start. A proof of this failed in induction on a state in which the copy
-  of the sequences bitstream is still active in S_IDLE, and was not
-  pursued.
+- Literals decoder: ``lit_decoder_hold``, which includes ``lit_size``
+  because the lane's size check reads it into ``unit_error``. Read:
+  ``hist_req`` is high only while it is busy.
+- Sequences decoder: ``seq_decoder_hold``, which includes the resolve
+  pass's ``resolve_error``. Read: ``busy`` rises only at a start. A proof of
+  this failed in induction on a state in which the copy of the sequences
+  bitstream is still active in S_IDLE, and was not pursued. Also read: once
+  ``lengths_known`` is high, it and ``match_total`` hold until the next
+  start unless ``seq_error`` or ``seq_oversized`` rises, so the size check
+  does not let ``unit_error`` fall. A proof of this failed in induction on a
+  record still held in the engine or the resolve pass after the last one
+  counted, and was not pursued.
 - Ring receiver: ``ring_receiver_hold``. That proof assumes one RING_INFO
   beat a unit, the single window description of *Sitatunga-ZDEC design
   plan*, section Ring messages.
@@ -710,7 +717,13 @@ unit by the proof named, except where marked as read.
   clear meets one of its granted reads. ``lane_output_clear`` asserts the
   latter from the sender's facts of the same and the previous cycle, and
   those rest on the clears of earlier cycles only, so the two proofs hold
-  together by induction on the cycle. This step is read.
+  together by induction on the cycle. This step is read. Because TAIL_A
+  goes straight to FINISHED, the proof also assumes that the executor's
+  write is never granted with ``exec_done`` high, as ``exec_result_hold``
+  proves, and that an executor done without an error has written no more
+  words than the sender counts from ``base`` and ``size_early``. The last
+  is read: without an error the executor's ``out_size`` equals
+  ``size_early``.
 - Block port: the rules of *Interface of zdec*, section Ports of zdec_lane,
   on the beats that the block writer takes. A beat holds at most 8 bytes,
   every beat but the last holds 8, the descriptor is constant over a unit,

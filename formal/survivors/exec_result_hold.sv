@@ -10,14 +10,11 @@ module exec_result_hold (
   input logic [13:0] out_size,
   input logic [10:0] written_words,
   input logic        hist_wr_req,
-  input logic [2:0]  state,
+  input logic        idle,
+  input logic        drain,
+  input logic        finished,
   input logic [2:0]  wq_count
 );
-
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] DRAIN = 3'd5;
-  localparam logic [2:0] FINISHED = 3'd6;
-
 
   logic        init = 1'b1;
   logic        reset_seen = 1'b0;
@@ -47,9 +44,10 @@ module exec_result_hold (
       assume (!rst_n);
     if (!init && reset_seen) begin
       assert (busy || !hist_wr_req);
-      assert (done || state != FINISHED);
-      assert (!done || state == FINISHED || (state == DRAIN && error && !hist_wr_req));
-      if (state == IDLE)
+      assert (!done || !hist_wr_req);
+      assert (done || !finished);
+      assert (!done || finished || (drain && error && !hist_wr_req));
+      if (idle)
         assert (!error && written_words == 11'd0 && wq_count == 3'd0);
       if (!past_quiet)
         assert (!busy && !done && !error && written_words == 11'd0);
@@ -80,6 +78,8 @@ bind zdec_exec exec_result_hold u_result_hold (
   .out_size      (out_size),
   .written_words (written_words),
   .hist_wr_req   (hist_wr_req),
-  .state         (state),
+  .idle          (state == IDLE),
+  .drain         (state == DRAIN),
+  .finished      (state == FINISHED),
   .wq_count      (wq_count)
 );

@@ -20,8 +20,7 @@ module exec_start_reset (
       loaded <= 1'b1;
   end
 
-  // rep_1 to rep_3, position, reach and lits_used are read by stage B, and
-  // rep_out_1 to rep_out_3 by the lane once the executor is done
+  // position and lits_used are read by stage B
   always_comb begin
     if (init)
       assume (!rst_n);

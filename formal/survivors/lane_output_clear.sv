@@ -39,6 +39,7 @@ module lane_output_clear
   input logic        lit_seq_early,
   input logic        lit_error,
   input logic        lit_oversized,
+  input logic [13:0] lit_size,
   input logic        seq_start,
   input logic        seq_started,
   input logic        seq_busy,
@@ -47,6 +48,9 @@ module lane_output_clear
   input logic [1:0]  seq_age,
   input logic        seq_error,
   input logic        seq_oversized,
+  input logic        seq_resolve_error,
+  input logic        seq_lengths_known,
+  input logic [16:0] seq_match_total,
 
   // EXECUTOR
   input logic        exec_start,
@@ -100,10 +104,14 @@ module lane_output_clear
   logic        past_lit_seq_early;
   logic        past_lit_error;
   logic        past_lit_oversized;
+  logic [13:0] past_lit_size;
   logic        past_seq_start;
   logic        past_seq_busy;
   logic        past_seq_error;
   logic        past_seq_oversized;
+  logic        past_seq_resolve_error;
+  logic        past_seq_lengths_known;
+  logic [16:0] past_seq_match_total;
   logic        past_exec_start;
   logic        past_exec_busy;
   logic        past_exec_done;
@@ -143,10 +151,14 @@ module lane_output_clear
       seq_done_since_start <= 1'b1;
     past_lit_error <= lit_error;
     past_lit_oversized <= lit_oversized;
+    past_lit_size <= lit_size;
     past_seq_start <= seq_start;
     past_seq_busy <= seq_busy;
     past_seq_error <= seq_error;
     past_seq_oversized <= seq_oversized;
+    past_seq_resolve_error <= seq_resolve_error;
+    past_seq_lengths_known <= seq_lengths_known;
+    past_seq_match_total <= seq_match_total;
     past_exec_start <= exec_start;
     past_exec_busy <= exec_busy;
     past_exec_done <= exec_done;
@@ -197,6 +209,7 @@ module lane_output_clear
       if (past_reset_n && past_lit_held && !past_lit_start) begin
         assume (!past_lit_error || lit_error);
         assume (!past_lit_oversized || lit_oversized);
+        assume (lit_size == past_lit_size);
       end
       assume (!hist_req[2] || seq_busy);
       assume (!seq_done || (past_seq_busy && past_reset_n && !seq_done_since_start));
@@ -205,6 +218,10 @@ module lane_output_clear
       if (past_reset_n && !past_seq_start) begin
         assume (!past_seq_error || seq_error);
         assume (!past_seq_oversized || seq_oversized);
+        assume (!past_seq_resolve_error || seq_resolve_error);
+        // the lane's size check reads these, so unit_error does not fall
+        if (past_seq_lengths_known)
+          assume ((seq_lengths_known && seq_match_total == past_seq_match_total) || seq_error || seq_oversized);
       end
 
       // executor
@@ -360,6 +377,7 @@ bind zdec_lane lane_output_clear u_output_clear (
   .lit_seq_early   (lit_seq_early),
   .lit_error       (lit_error),
   .lit_oversized   (lit_oversized),
+  .lit_size        (lit_size),
   .seq_start       (seq_start),
   .seq_started     (seq_started),
   .seq_busy        (seq_busy),
@@ -368,6 +386,9 @@ bind zdec_lane lane_output_clear u_output_clear (
   .seq_age         (seq_age),
   .seq_error       (seq_error),
   .seq_oversized   (seq_oversized),
+  .seq_resolve_error (seq_resolve_error),
+  .seq_lengths_known (seq_lengths_known),
+  .seq_match_total (seq_match_total),
   .exec_start      (exec_start),
   .exec_started    (exec_started),
   .exec_busy       (exec_busy),

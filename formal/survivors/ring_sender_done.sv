@@ -1,20 +1,22 @@
 // The ring sender holds done, with no history read, until its next clear.
 module ring_sender_done (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       clear,
-  input logic       done,
-  input logic       hist_req,
-  input logic       hist_gnt,
-  input logic       hist_rvalid,
-  input logic [4:0] state,
-  input logic [2:0] reads_in_flight,
-  input logic       snoop_take,
-  input logic [2:0] queue_count
+  input logic        clk,
+  input logic        rst_n,
+  input logic        clear,
+  input logic        done,
+  input logic        hist_req,
+  input logic        hist_gnt,
+  input logic        hist_rvalid,
+  input logic        unit_error,
+  input logic        exec_done,
+  input logic        exec_write,
+  input logic [10:0] written_words,
+  input logic [10:0] a_total,             // words of the unit from base and size_early
+  input logic        settled,             // IDLE or FINISHED
+  input logic [2:0]  reads_in_flight,
+  input logic        snoop_take,
+  input logic [2:0]  queue_count
 );
-
-  localparam logic [4:0] IDLE = 5'd0;
-  localparam logic [4:0] FINISHED = 5'd16;
 
   logic init = 1'b1;
   logic reset_seen = 1'b0;
@@ -39,6 +41,13 @@ module ring_sender_done (
       assume (!rst_n);
     assume (!hist_gnt || hist_req);
     assume (!(clear && hist_req && hist_gnt));
+    // TAIL_A ends in the cycle that reads its last word, so a later write or
+    // word of the executor would reach FINISHED. Once done, the executor
+    // writes nothing (exec_result_hold), and without an error its output size
+    // is the size_early that the lane gives the sender.
+    assume (!(exec_done && exec_write));
+    if (exec_done && !unit_error)
+      assume (written_words <= a_total);
     if (!init)
       assume (hist_rvalid == past_read);
     if (!init && reset_seen) begin
@@ -49,7 +58,7 @@ module ring_sender_done (
         assert (done);
       assert (reads_in_flight == 3'(hist_req) + 3'(hist_rvalid));
       assert (4'(queue_count) + 4'(reads_in_flight) + 4'(snoop_take) <= 4'd4);
-      if (state == IDLE || state == FINISHED)
+      if (settled)
         assert (!hist_req && reads_in_flight == 3'd0 && !snoop_take);
     end
   end
@@ -64,7 +73,12 @@ bind zdec_ring_sender ring_sender_done u_done (
   .hist_req        (hist_req),
   .hist_gnt        (hist_gnt),
   .hist_rvalid     (hist_rvalid),
-  .state           (state),
+  .unit_error      (unit_error),
+  .exec_done       (exec_done),
+  .exec_write      (exec_write),
+  .written_words   (written_words),
+  .a_total         (a_total),
+  .settled         (state == IDLE || state == FINISHED),
   .reads_in_flight (reads_in_flight),
   .snoop_take      (snoop_take),
   .queue_count     (queue_count)

@@ -260,7 +260,7 @@ breaks exec_result_hold rtl/zdec_exec.sv \
 proof ring_sender_done 6 zdec_ring_sender "" \
   "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_ring_sender.sv formal/survivors/ring_sender_done.sv"
 breaks ring_sender_done rtl/zdec_ring_sender.sv \
-  's/^  assign done = state == FINISHED \&\& /  assign done = (state == FINISHED || state == TAIL_B) \&\& /' 20
+  's/^  assign done = state == FINISHED \&\& /  assign done = (state == FINISHED || state == TAIL_A) \&\& /' 20
 
 proof ring_receiver_hold 6 zdec_ring_receiver "" \
   "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv rtl/zdec_ring_receiver.sv formal/survivors/ring_receiver_hold.sv"
