@@ -39,16 +39,21 @@ foreach inst [$block getInsts] {
 set row_ys [lsort -real $row_ys]
 if {[llength $row_ys] != 2} { error "pdn: lanes stand in [llength $row_ys] rows, expected 2" }
 set row_gap [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+# The pitch is rounded to the database unit, and over some 40 steps that
+# error adds up to some 15 nm at the second row. The grid is shifted by half
+# of it, so that both rows' pairs lie equally close to their pin middles.
 set m8_steps [expr {int(floor($row_gap / $m8_least_pitch))}]
 set m8_pitch [expr {round($row_gap / $m8_steps * $dbu) / double($dbu)}]
 # The first strap of a pair is VSS, the second VDD, one width and the pair
 # spacing above.
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set vss_middle [expr {[lindex $row_ys 0] - ($upper_pair_spacing + $upper_strap_width) / 2.0}]
+set m8_residual [expr {$row_gap - $m8_steps * $m8_pitch}]
+set vss_middle [expr {[lindex $row_ys 0] - ($upper_pair_spacing + $upper_strap_width) / 2.0 + $m8_residual / 2.0}]
 set m8_offset [expr {$vss_middle - $core_y0}]
 set m8_offset [expr {$m8_offset - floor($m8_offset / $m8_pitch) * $m8_pitch}]
 set m8_offset [expr {round($m8_offset * $dbu) / double($dbu)}]
-puts "pdn: lane pin middles at [join $row_ys { and }] um, M8 pitch $m8_pitch um ($m8_steps steps), offset $m8_offset um"
+puts "pdn: lane pin middles at [join $row_ys { and }] um, M8 pitch $m8_pitch um ($m8_steps steps,\
+      [format %.4f $m8_residual] um short of the row gap), offset $m8_offset um"
 
 # CELL GRID
 # M1 and M2 rails and M5 straps for the top's own cells, M8 and M9 for the
