@@ -317,3 +317,163 @@ Not checked
 - We did not model phase 2 of a lane's next unit overlapped with its current one. With C12 the merge no longer waits for phase 2 in frames 5 and 6, where the loss is.
 - The gate correction changes no RTL but changes what C4 to C9 would give. Their rows are kept as run in record 15.
 - Everything listed under Not modelled in run record 15 still applies.
+
+Step C4 as built
+----------------
+
+Step C4 was built at commit 69464cd and ``make rate-profile`` measured 7.397 bytes a cycle on the workload and 7.439 on the long frame. The model's closest structure, P3h with overlapped executors and the ring input on the banks, gave 7.498 and 7.557, and its executor cycles were 10.2% high on the workload (453,772 against 411,802). The built RTL has rules that this structure does not have, so we added them to the model as options that are off by default, a row C4a that uses them, and the RTL figures as a third profile of the calibration gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Unit
+     - Rule in the RTL
+   * - ``ExecOptions.tail_wait``
+     - executor
+     - The two words before the base, and the shared word when the base is inside a word, are read one a cycle ahead of match reads as each arrives, and the tail is loaded five cycles after the last read (read latency and load cycle). Until then a unit inside a word copies nothing, and a unit on a word boundary copies its first 16 bytes only in whole words and holds a match with an offset of 16 or less. A unit cannot end before its tail is loaded.
+   * - ``ExecOptions.init_cycles`` = 1
+     - executor
+     - The INIT state is gone, so a unit with history enters RUN one cycle after its start, as one without history does.
+   * - ``Structure.offsets_with_window``
+     - ring sender, lane top
+     - A unit sends its info and offsets once its literals are decoded and every record is resolved, and the older window follows them. An own word that was written before the sender reached it is read back at the history send rate, because the write port snoop takes only the word being written.
+   * - ``Structure.resolve_holds_engine``
+     - sequences decoder
+     - The resolve pass sits between the decoding engine and the record queue. While the predecessor's offsets are missing the engine holds two records and stops, and it goes on at two cycles a record once they arrive.
+   * - ``Costs.part_a_lag`` 2 + 3
+     - executor, ring sender, ring receiver
+     - A word of part A is readable at the next lane eight cycles after its copy cycle (write queue, write port, snoop register, sender queue, two port buffers, receiver write), three more than the lag and hop give. In C4 the next executor waits on these words one by one, so row C4a counts them in full. The hop and handoff stay as calibrated, because the offsets and the older window also use them.
+
+The output-slot rule of the RTL (an output word waits until the window word of its own slot has arrived) was already in the model for every overlapped row.
+
+Runs
+^^^^
+
+All figures are from the working tree over commit 69464cd with the model changes of this section. The RTL is the same as at 69464cd.
+
+- ``make rate-calibration RATE_MODEL=build/rate_c4`` printed ``CALIBRATION PASS: 0 of 24 figures off by more than 2%``. The 16 figures of commits 04d50f3 and dea6b16 are the same as before to the last digit.
+- ``make rate-model-bad RATE_MODEL=build/rate_c4`` printed ``CALIBRATION FAIL: 10 of 24 figures off by more than 2% (handoff 55 cycles too long)`` and succeeded. Four of the ten are on 69464cd (executor cycles 14.6% low on the workload, 19.5% low on the long frame).
+- ``make rate-model RATE_MODEL=build/rate_c4m`` ran in 5 min 18 s on one core, and its structure table is the one below. Every row other than the new ones gave the same figures and losses as the model of commit 69464cd, which we ran on one core beside it.
+- ``python3 -m pytest -q tests/test_model.py`` passed 103 tests.
+- ``make rate-trace RATE_MODEL=build/rate_c4/trace`` traced both streams on the C4 RTL (BENCH PASS for each) for the comparison below.
+
+Calibration on 69464cd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Figure
+     - RTL
+     - Model
+     - Error
+   * - workload
+     - rate
+     - 7.397
+     - 7.405
+     - +0.11%
+   * - workload
+     - executor cycles
+     - 411,802
+     - 411,103
+     - -0.17%
+   * - workload
+     - cycles between starts
+     - 815.7
+     - 815.2
+     - -0.06%
+   * - long frame
+     - rate
+     - 7.439
+     - 7.468
+     - +0.39%
+   * - long frame
+     - executor cycles
+     - 547,341
+     - 536,964
+     - -1.90%
+   * - long frame
+     - cycles between starts
+     - 1,065.8
+     - 1,062.3
+     - -0.33%
+
+We also ran the gate's structure with some of the options off, from a script outside the project. With the tail rule and the offsets rule alone, the workload's executor cycles were 16.6% high (480,031), since each executor started as soon as the offsets came and then waited for the window. Holding the engine while the resolve pass waits delays the starts and brings the executor cycles to 3.5% low on the workload and 3.2% low on the long frame, and the read-back of late own words and the longer part A lag take out most of what remained (to -0.17% and -1.90%).
+
+The long frame's executor cycles are the figure closest to the limit. In the lane trace the RTL's offsets reach the next lane 271 cycles before its executor starts, on the mean of units 20 to 118, and the model's only 104 cycles before, so more of the model's executors start on the offsets and not on their decoders (78 cycles after the decoders are free, against 35). In the RTL a unit's offsets reach the next lane 848 cycles after its literals are decoded, about when an engine that never stops would have decoded every record, while in the model they reach it 1,052 cycles after, behind an engine held up by the resolve pass. The model's hold is therefore stronger than the RTL's, and we did not trace why. The model's merge also ends a unit 808 cycles after its executor's done against 794 in the RTL. These per-unit means are from a listing of the model and the trace made by a script outside the project.
+
+Where the executor waits
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tail rule is now the largest cause of idle copy cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy cycles without a byte, row C4a
+     - Workload
+     - Long frame
+   * - all
+     - 269,209
+     - 396,199
+   * - predecessor's tail not loaded
+     - 216,774
+     - 230,421
+   * - window word not arrived
+     - 50,843
+     - 161,848
+   * - no record
+     - 606
+     - 2,738
+
+The RTL's profile sorts its idle cycles by the phase of the command in hand, so a tail wait shows there as literals or match words not ready (158,137 and 99,452 on the workload, 223,417 and 179,358 on the long frame). The totals are 271,191 and 407,271 idle cycles in the RTL.
+
+Next steps on C4a
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Change on C4a
+     - Workload
+     - Long frame
+   * - C4a
+     - step C4 as built
+     - 7.405
+     - 7.468
+   * - C4a-P4
+     - the merge takes the word it waits for at the executor's write port
+     - 7.424
+     - 7.468
+   * - C4a-P4w
+     - the merge takes every word of the head unit at the write port (the rule of row P4)
+     - 7.626
+     - 7.511
+   * - C4a-P5
+     - C4a-P4 with the byte-queue copy engine and 32 recent bytes
+     - 7.605
+     - 7.853
+   * - C4a-C8
+     - the lane released before its window is forwarded
+     - 7.418
+     - 7.466
+   * - C4a-C9
+     - C4a-C8 with the window forwarded cut through
+     - 7.588
+     - 7.484
+
+The RTL measured P4 on C4 as 7.400 and 7.439 (tried at 69464cd and not kept). Row P4's rule lets the merge take every word at the write port, which on C4a gives 7.626 and overstates the gain by 0.2 on the workload. In C4 the merge runs about 800 cycles behind the executor, so nearly every word was written long before the merge asks for it and is read back from the ring, where it meets the executor's and the ring's bank cycles as before. The design plan's P4 takes a word at the write port only when it is the next one the merge gives. Row C4a-P4 models that (option ``snoop_next_only``) and gives +0.019 and 0, close to the RTL's +0.003 and 0.
+
+On C4a the byte-queue copy engine (C4a-P5) is the largest single gain, 0.20 on the workload and 0.39 on the long frame. It has a third of the partial copy cycles (7,528 against 23,044 on the workload), and each unit's copy lies on the serial path from its predecessor's last words to its own. C8 gives almost nothing, and C9 gives 0.18 on the workload and 0.02 on the long frame, far less than C9 gave on row C4 (7.835 and 7.999), because each unit still waits for its predecessor's tail. A step that lets a unit copy past its first words before the tail arrives would attack the largest loss. The reload of the recent bytes at any byte count, tried at 69464cd and measured at 7.429 and 7.495, goes in that direction, and the model has no row for it.
+
+Not modelled
+^^^^^^^^^^^^
+
+- The tail reads take no bank cycle, and ring writes never hold them back.
+- The model counts the executor from start to done, including the flush, while the RTL's figure counts RUN cycles only (412,869 and 547,802 cycles from start to done in the same profile).
+- The lane trace starts the sequences decoder 10 cycles after the receive, and the model keeps 20, because the P3 profile was calibrated with it.
+- The hop and handoff of the offsets and of the older window were not counted again in the RTL.
+- In C4a-P5 the tail rule keeps the present engine's 16 bytes and short matches of 16 or less, and in C4a-C9 the window is not held behind the offsets. Neither RTL exists, so both are assumptions.
+- None of the next-step rows was built or simulated.

@@ -7,11 +7,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from engine import Costs, Structure, run_stream
 from executor import ExecOptions
+from structures import built_c4
 from units import stream_units
 
 # Rate profiles of the RTL (make rate-profile): the release 1.0 design at
-# commit 04d50f3, and rate steps P1 to P3 at commit dea6b16 with the model's
-# options for those steps.
+# commit 04d50f3, rate steps P1 to P3 at commit dea6b16 and step C4 at commit
+# 69464cd, each with the model's options for those steps.
 PROFILES = {
     "04d50f3": (lambda costs: Structure(costs=costs), {
         "workload": {"rate": 6.414, "exec_cycles": 156010, "start_gap": 954.0, "units": 173},
@@ -21,6 +22,10 @@ PROFILES = {
                                         exec_options=replace(ExecOptions(), hold_back_next=True)), {
         "workload": {"rate": 7.252, "exec_cycles": 145005, "start_gap": 840.2, "units": 173},
         "long_frame": {"rate": 7.253, "exec_cycles": 143144, "start_gap": 1124.2, "units": 129},
+    }),
+    "69464cd": (built_c4, {
+        "workload": {"rate": 7.397, "exec_cycles": 411802, "start_gap": 815.7, "units": 173},
+        "long_frame": {"rate": 7.439, "exec_cycles": 547341, "start_gap": 1065.8, "units": 129},
     }),
 }
 LIMIT = 0.02

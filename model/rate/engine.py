@@ -5,6 +5,7 @@ from dataclasses import dataclass, field, replace
 from executor import ExecOptions, run_unit, WORD
 
 LANES = 6
+HELD = 2                              # records the engine holds while the resolve pass waits
 
 
 @dataclass
@@ -49,8 +50,11 @@ class Structure:
     exec_options: ExecOptions = field(default_factory=ExecOptions)
     overlap: bool = False             # offsets resolved in the sequence decoder, successor starts early
     resolve_cycles: float = 1.0       # cycles a record in the resolve pass of the sequence decoder
+    offsets_with_window: bool = False # offsets go with the window description once the literals are decoded
+    resolve_holds_engine: bool = False  # decoding engine stops while the resolve pass waits for the offsets
     shared_banks: bool = False        # ring input and merge reads take history ports of the running unit
     merge_snoop: bool = False         # merge takes the head unit's words at the executor's write port
+    snoop_next_only: bool = False     # only the word that the merge waits for is taken at the write port
     output_rate: float = None         # words a cycle of the output port on a unit off the word grid
     lanes: int = LANES
     early_sequences: bool = False     # sequences decoder starts beside the literals decoder
@@ -86,6 +90,7 @@ class UnitTimes:
     info_known: float = 0
     offsets_in: float = 0
     resolved: float = 0
+    offsets_sent: float = 0
     window_start: float = 0
     part_a_sent: float = 0
     send_done: float = 0
@@ -196,10 +201,15 @@ def run_stream(units, structure):
             # offsets resolved in the sequence decoder travel behind the entropy state
             record.offsets_in = 0
             if predecessor is not None:
-                record.offsets_in = (max(predecessor.resolved, predecessor.tables_built + costs.export_cycles)
-                                     + costs.hop + costs.handoff)
+                record.offsets_in = predecessor.offsets_sent + costs.hop + costs.handoff
             count = len(unit.sequences)
             record.resolved = max(record.lengths_known, record.offsets_in + structure.resolve_cycles * count)
+            if structure.resolve_holds_engine:
+                record.resolved = max(record.resolved, record.offsets_in + costs.record_cycles * (count - HELD))
+            record.offsets_sent = max(record.resolved, record.tables_built + costs.export_cycles)
+            if structure.offsets_with_window:
+                # No kill may follow the offsets, so they wait for the literals decoder as well.
+                record.offsets_sent = max(record.offsets_sent, record.literals_done)
             record.handoff = record.offsets_in
             ready = max(ready, record.offsets_in)
         elif predecessor is not None:
@@ -228,6 +238,9 @@ def run_stream(units, structure):
                 begin = record.offsets_in - record.exec_start
                 record_times = [max(time, begin + structure.resolve_cycles * i) + 1
                                 for i, time in enumerate(record_times)]
+                if structure.resolve_holds_engine:
+                    record_times = [max(time, begin + costs.record_cycles * (i - HELD) + 1)
+                                    for i, time in enumerate(record_times)]
             else:
                 record.late = first + costs.record_cycles * len(unit.sequences) > 0
         if not structure.overlap and not unit.last and unit.first and unit.kind == "compressed":
@@ -298,7 +311,7 @@ def run_stream(units, structure):
     gap = (starts[-1] - starts[0]) / (len(starts) - 1) if len(starts) > 1 else 0
     profile = {}
     for name in ("full", "partial", "partial_bytes", "partial_two", "idle", "idle_no_command", "idle_write_full",
-                 "idle_match", "idle_window", "idle_literal", "write_lost", "write_slot_wait", "read_lost"):
+                 "idle_match", "idle_window", "idle_literal", "idle_tail", "write_lost", "write_slot_wait", "read_lost"):
         profile[name] = sum(getattr(t.result, name) for t in times)
     return RunResult(times, checker_bytes, cycles, checker_bytes / cycles, sum(t.exec_cycles for t in times),
                      gap, profile)
@@ -351,8 +364,11 @@ def merge_schedule(record, result, words, merge_start, rate, position, structure
     time = merge_start
     step = 1.0 / rate
     for index in range(words):
+        waiting = written[index] + 1 >= time + step
         time = max(time + step, written[index] + 1)
-        if structure.shared_banks and not structure.merge_snoop:
+        if structure.merge_snoop and structure.snoop_next_only and waiting:
+            continue
+        if structure.shared_banks and (not structure.merge_snoop or structure.snoop_next_only):
             bank = (base_word + index) % 4
             while bank in result.bank_log.get(int(time - record.exec_start), ()):
                 time += 1
@@ -541,6 +557,9 @@ def hop_ring(record, predecessor, unit, position, times, number, units, costs, s
     else:
         send = max(record.info_known, receiver_open, record.lengths_known,
                    record.tables_built + costs.export_cycles)
+    if structure.offsets_with_window and not structure.cut_through:
+        # the window follows the info and offsets beats
+        send = max(send, record.offsets_sent + 1)
     replaced = {address: available for address, available in a_list}
 
     # Phase 2 and the block writer are ahead of the forward in the bank order. Their reads are taken
@@ -602,6 +621,10 @@ def hop_ring(record, predecessor, unit, position, times, number, units, costs, s
             order = ranked_order(a_entries + b_entries, replaced, send, record, unit, position, units, number,
                                  times, costs, structure, references)
     for index, (address, available, pace, own) in enumerate(order):
+        if structure.offsets_with_window and not structure.cut_through and own and available < send:
+            # An own word written before the sender is ready for it is read back from the ring like an
+            # inherited one, since the write port snoop takes only the word being written.
+            pace = history_pace
         for begin, end, share in busy:
             if begin <= send < end:
                 record.forward_lost += pace * share / (1 - share)

@@ -28,6 +28,7 @@ class ExecOptions:
     flush_partial: int = 7            # last copy to done with a partial last word
     flush_whole: int = 3              # last copy to done with a whole last word
     record_gap: int = 1               # least cycles from one record to the next
+    tail_wait: bool = False           # predecessor's last words read in RUN as they arrive
 
 
 @dataclass
@@ -45,6 +46,7 @@ class ExecResult:
     idle_match: int = 0
     idle_window: int = 0
     idle_literal: int = 0
+    idle_tail: int = 0
     write_lost: int = 0
     size: int = 0
     full_words: int = 0
@@ -110,6 +112,13 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
     t = options.init_cycles if history else options.first_cycles
     result.run_start = t
 
+    # PREDECESSOR'S TAIL
+    # The two words before the base, and the shared word when the base is inside a word, are read one a
+    # cycle ahead of match reads, each once it has arrived.
+    tail_words = deque(range(-2, 1 if base_offset else 0)) if options.tail_wait and history else deque()
+    tail_loaded = t if not tail_words else None
+    produced = 0
+
     record_index = 0
     last_record = -100
     front = deque()
@@ -133,7 +142,7 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
     copied = False
     limit = t + 20 * (size + 64) + 100000
 
-    while not copied and t < limit:
+    while (not copied or tail_loaded is None or tail_loaded > t) and t < limit:
         # FRONT END
         in_flight = len(queue) + len(front)
         if (record_index < len(records) and in_flight < options.command_depth - 1
@@ -194,6 +203,12 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
         if current is not None and current.ring and current not in reads:
             outstanding += sum(1 for a in current.arrival if a > t)
         port = 0
+        if tail_words and (window_ready is None or window_ready(tail_words[0]) <= t):
+            tail_words.popleft()
+            if not tail_words:
+                # the load takes the cycle in which the last word returns, and copying resumes after it
+                tail_loaded = t + options.read_latency + 1
+            port = 2
         while reads and port < 2:
             command = reads[0]
             word = command.first_word + command.issued
@@ -235,7 +250,13 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
 
         # COPY ENGINE
         take = 0
-        if current is None:
+        tail_pending = tail_loaded is None or tail_loaded > t
+        if copied:
+            pass
+        elif tail_pending and base_offset:
+            result.idle += 1
+            result.idle_tail += 1
+        elif current is None:
             if queue:
                 current = queue.popleft()
             result.idle += 1
@@ -246,7 +267,16 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
         else:
             literals = literal_arrived - literal_taken
             plan = plan_cycle(options, current, queue, literals, t)
-            if not plan:
+            if plan and tail_pending and produced < 16:
+                # Until the tail is loaded the first 16 bytes go in whole words, and a match from the recent
+                # bytes waits.
+                short = any(match_part and not command.ring for command, _, match_part in plan)
+                if short or sum(lit_part + match_part for _, lit_part, match_part in plan) != WORD:
+                    plan = []
+            if plan == []:
+                result.idle += 1
+                result.idle_tail += 1
+            elif not plan:
                 result.idle += 1
                 if current.lit_left:
                     result.idle_literal += 1
@@ -287,6 +317,7 @@ def run_unit(sequences, lit_size, base, history, options, record_times=None, win
                         result.partial_two += 1
 
         fill += take
+        produced += take
         while fill >= WORD:
             fill -= WORD
             write_queue.append(stage_word)

@@ -27,6 +27,20 @@ GATED = replace(CUT_THROUGH, gate_early=True)
 SMALL_TABLE = replace(GATED, costs=replace(GATED.costs, huffman_fill_log=True))
 IDEAL = {"C10n", "C16n"}
 
+
+def built_c4(costs):
+    # A word of part A is readable at the next lane eight cycles after its copy cycle (write queue, write
+    # port, snoop register, sender queue, two port buffers, receiver write), three more than the lag and hop
+    # give. In C4 the next executor waits on it word by word, so the three cycles are added here.
+    return Structure(costs=replace(costs, huffman_fill_log=True, part_a_lag=costs.part_a_lag + 3),
+                     output_rate=1.0, early_sequences=True, overlap=True, shared_banks=True,
+                     offsets_with_window=True, resolve_holds_engine=True,
+                     exec_options=replace(ExecOptions(), hold_back_next=True, tail_wait=True, init_cycles=1))
+
+
+BUILT_C4 = built_c4(Costs())
+BUILT_C4_SNOOP = replace(BUILT_C4, merge_snoop=True, snoop_next_only=True)
+
 STRUCTURES = [
     ("P", "present RTL", Structure()),
     ("P1", "P, the output port reads a unit off the word grid at one word a cycle", PRESENT_OUTPUT),
@@ -88,6 +102,17 @@ STRUCTURES = [
      replace(SMALL_TABLE, link_order="pulled")),
     ("C16n", "C12, only the words that a later unit reads are sent, by first use (ideal)",
      replace(SMALL_TABLE, link_order="own_needed", referenced_only=True)),
+    ("C4a", "step C4 as built: P3h with overlapped executors, the predecessor's tail read as it arrives, "
+     "offsets sent with the window once the literals are decoded", BUILT_C4),
+    ("C4a-P4", "C4a, the merge takes the word it waits for at the executor's write port", BUILT_C4_SNOOP),
+    ("C4a-P4w", "C4a, the merge takes every word of the head unit at the executor's write port",
+     replace(BUILT_C4, merge_snoop=True)),
+    ("C4a-P5", "C4a-P4, byte-queue copy engine, recent bytes 32 deep",
+     replace(BUILT_C4_SNOOP, exec_options=replace(BYTE_QUEUE_FIXED, tail_wait=True, init_cycles=1))),
+    ("C4a-C8", "C4a, lane released before its window is forwarded, executor waits for the old forward",
+     replace(BUILT_C4, early_release=True)),
+    ("C4a-C9", "C4a-C8, window words forwarded as they are in the lane",
+     replace(BUILT_C4, early_release=True, cut_through=True)),
     ("C5", "C4 on eight lanes",
      replace(OVERLAP, merge_snoop=True, output_rate=1.0, early_sequences=True, lanes=8,
              exec_options=replace(BYTE_QUEUE_FIXED, write_depth=12, match_depth=16, match_outstanding=10))),
@@ -179,6 +204,7 @@ def losses(units, result):
         "of those, write queue full": profile["idle_write_full"],
         "of those, match words not formed or not read": profile["idle_match"],
         "of those, window word not arrived": profile["idle_window"],
+        "of those, predecessor's tail not loaded": profile["idle_tail"],
         "write port cycles waiting for its own slot": profile["write_slot_wait"],
         "write port cycles lost at a bank": profile["write_lost"],
         "match reads held back at a bank": profile["read_lost"],
