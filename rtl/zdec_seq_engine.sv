@@ -371,9 +371,13 @@ module zdec_seq_engine (
           state <= S_UPDATE;
         end
 
+        // An overflowing record is never taken, so it is dropped here, or it would fail the next unit
+        // before its start.
         S_END: begin
           if (error || !value_valid)
             state <= S_IDLE;
+          if (error)
+            record_valid <= 1'b0;
         end
 
         default: state <= S_IDLE;
