@@ -262,6 +262,62 @@ def decode_stream(block, start, count, descriptions):
     return records
 
 
+# RESOLVE PASS
+
+WINDOW = 8192
+
+
+def resolve(records, reps, history, lit_size):
+    """Returns (records as given, index of the first failing record or None, repeat offsets after the last passed)."""
+    reps = list(reps)
+    lits_used = 0
+    position = 0
+    given = []
+    for index, (literal_length, match_length, offset_value) in enumerate(records):
+        if offset_value > 3:
+            offset = offset_value - 3
+            following = [offset, reps[0], reps[1]]
+        else:
+            code = offset_value + (literal_length == 0)
+            if code == 1:
+                offset, following = reps[0], list(reps)
+            elif code == 2:
+                offset, following = reps[1], [reps[1], reps[0], reps[2]]
+            elif code == 3:
+                offset, following = reps[2], [reps[2], reps[0], reps[1]]
+            else:
+                offset, following = reps[0] - 1, [reps[0] - 1, reps[0], reps[1]]
+        bad = position + literal_length + match_length > WINDOW or lits_used + literal_length > lit_size
+        if match_length and (offset_value > WINDOW + 3 or offset == 0 or offset > WINDOW
+                             or offset > history + position + literal_length):
+            bad = True
+        if bad:
+            return given + list(records[index:]), index, reps
+        given.append((literal_length, match_length, offset))
+        reps = following
+        lits_used += literal_length
+        position += literal_length + match_length
+    return given, None, reps
+
+
+def value_code(value, bases, bits):
+    for code in range(len(bases) - 1, -1, -1):
+        if bases[code] <= value:
+            assert value - bases[code] < 1 << bits[code]
+            return code, value - bases[code]
+    raise AssertionError("no code")
+
+
+def record_codes(records):
+    """Codes of (literal length, match length, offset value) records, for the predefined tables."""
+    codes = []
+    for literal_length, match_length, offset_value in records:
+        of_code = offset_value.bit_length() - 1
+        codes.append((value_code(literal_length, LL_BASE, LL_BITS), (of_code, offset_value - (1 << of_code)),
+                      value_code(match_length, ML_BASE, ML_BITS)))
+    return codes
+
+
 # ENCODER
 
 def encoding_state(table, symbol, following):
@@ -422,11 +478,18 @@ class Case:
         self.grant_random = 1
         self.reason = ""
         self.reset_cycle = 0            # core reset in the middle of the case
+        self.reps = (1, 4, 8)
+        self.history = 0
+        self.lit_size = 0x3FFF
+        self.offsets_delay = 0          # cycles from start to offsets_valid, -1 never
+        self.cancel_cycle = 0           # cancel at this cycle whatever happens
+        self.fail = None
+        self.reps_out = (1, 4, 8)
 
 
 def build_case(name, rng, count, modes, descriptions=None, inherited=None, first_unit=0,
                seq_offset=None, lit_base=None, zero_extra=False, stream_edit=None, section_edit=None,
-               import_valid=None):
+               import_valid=None, codes=None):
     case = Case(name)
     case.first_unit = first_unit
     if descriptions is None:
@@ -444,7 +507,8 @@ def build_case(name, rng, count, modes, descriptions=None, inherited=None, first
         for index in range(3):
             if modes[index] != REPEAT_MODE:
                 section += description_bytes(own[index])
-        codes = random_codes(rng, own, count, zero_extra)
+        if codes is None:
+            codes = random_codes(rng, own, count, zero_extra)
         stream = bytearray(encode_bitstream(own, codes, rng))
         if stream_edit:
             stream = stream_edit(stream)
@@ -594,7 +658,65 @@ def all_cases(seed):
     cases.append(build_case("bad_empty_tail", rng, 0, (P, P, P), first_unit=1, section_edit=lambda s: s + bytes([7])))
     cases.append(build_case("bad_length", rng, 5, (R, P, P), descriptions=[make_description(rng, 0, R, symbol=LL_MAX), None, None]))
     cases.append(build_case("oversized", rng, 300, (C, C, C), lit_base=8 * 1015))
+
+    # OFFSETS FOR THE SECTIONS ABOVE
+    offsets = random.Random(seed + 1)
+    for case in cases:
+        if not case.first_unit:
+            case.history = offsets.randint(0, WINDOW)
+            if offsets.random() < 0.5:
+                case.reps = tuple(offsets.randint(1, WINDOW) for _ in range(3))
+
+    # RESOLVE PASS
+    def section(name, records, **options):
+        settings = {key: options.pop(key) for key in ("reps", "history", "lit_size", "offsets_delay", "cancel_cycle")
+                    if key in options}
+        case = build_case(name, rng, len(records), (P, P, P), codes=record_codes(records), **options)
+        assert case.records == records, name
+        for key, value in settings.items():
+            setattr(case, key, value)
+        return case
+
+    cases.append(section("repeat_first", repeat_walk(rng, 60, (1, 4, 8), 0), first_unit=1))
+    cases.append(section("repeat_other", repeat_walk(rng, 60, (300, 17, 2049), 5000), reps=(300, 17, 2049), history=5000))
+    cases.append(section("offset_zero", [(8, 4, 1), (0, 3, 3), (5, 6, 2)], first_unit=1))
+    cases.append(section("offset_beyond_history", [(5, 10, 1008), (3, 4, 1022), (2, 3, 1)], history=1000))
+    cases.append(section("literals_out", [(40, 5, 1), (60, 3, 2), (1, 3, 1), (0, 4, 2)], history=500, lit_size=100))
+    cases.append(section("window_8192", [(100, 4000, 1), (92, 4000, 1)], history=200))
+    cases.append(section("window_8193", [(100, 4000, 1), (93, 4000, 1)], history=200))
+    cases.append(section("offset_window", [(0, 3, 8195), (0, 3, 8196), (1, 3, 1)], history=8192))
+    cases.append(section("offsets_late", repeat_walk(rng, 40, (9, 1, 100), 700), reps=(9, 1, 100), history=700,
+                         offsets_delay=3000))
+    cases.append(section("cancel_waiting", repeat_walk(rng, 40, (1, 4, 8), 0), first_unit=1, offsets_delay=-1,
+                         cancel_cycle=2000))
+
+    for case in cases:
+        if case.offsets_delay < 0:
+            case.fail, case.reps_out = None, case.reps
+        else:
+            case.records, case.fail, case.reps_out = resolve(case.records, case.reps, case.history, case.lit_size)
     return cases
+
+
+def repeat_walk(rng, count, reps, history):
+    """Records that all resolve, with every repeat code both after literals and without them."""
+    while True:
+        records = []
+        kinds = set()
+        while len(records) < count:
+            literal_length = 0 if rng.random() < 0.4 else rng.randint(1, 24)
+            match_length = rng.randint(3, 40)
+            if rng.random() < 0.7:
+                offset_value = rng.randint(1, 3)
+            else:
+                offset_value = 3 + rng.randint(1, history + 1 + sum(a + b for a, b, _ in records) + literal_length)
+            candidate = records + [(literal_length, match_length, offset_value)]
+            if resolve(candidate, reps, history, 0x3FFF)[1] is None:
+                records = candidate
+                if offset_value <= 3:
+                    kinds.add((offset_value, literal_length == 0))
+        if len(kinds) == 6:
+            return records
 
 
 def write_cases(cases, path):
@@ -606,6 +728,9 @@ def write_cases(cases, path):
             out.write("%s %d %d %d %d %d %d %d %d %d\n" % (case.name, case.first_unit, len(case.block), case.seq_offset,
                                                          case.lit_base, case.import_delay, case.ready_random,
                                                          case.grant_random, case.reset_cycle, words))
+            out.write("%d %d %d %d %d %d %d %d %d %d %d\n" % (case.reps + (case.history, case.lit_size, case.offsets_delay,
+                                                             case.cancel_cycle, -1 if case.fail is None else case.fail)
+                                                            + tuple(case.reps_out)))
             for word in range(words):
                 out.write("%016x\n" % int.from_bytes(padded[8 * word:8 * word + 8], "little"))
             if case.imports is None:
@@ -614,10 +739,16 @@ def write_cases(cases, path):
                 out.write("1 %d %d\n" % (case.imports[0], len(case.imports[1])))
                 for table, address, data in case.imports[1]:
                     out.write("%d %d %04x\n" % (table, address, data))
-            same = len(case.records) > 1 and all(record == case.records[0] for record in case.records)
-            out.write("%d %d %d %d %d %d\n" % (case.error, case.oversized, case.count, case.valid, len(case.records), same))
-            for literal_length, match_length, offset_value in case.records[:1] if same else case.records:
-                out.write("%04x %04x %08x\n" % (literal_length, match_length, offset_value))
+            runs = []
+            for record in case.records:
+                if runs and runs[-1][1] == record:
+                    runs[-1][0] += 1
+                else:
+                    runs.append([1, record])
+            out.write("%d %d %d %d %d %d\n" % (case.error, case.oversized, case.count, case.valid, len(case.records),
+                                                len(runs)))
+            for repeat, (literal_length, match_length, offset) in runs:
+                out.write("%d %04x %04x %08x\n" % (repeat, literal_length, match_length, offset))
             out.write("%d\n" % len(case.exports))
             for table, address, data in case.exports:
                 out.write("%d %d %04x\n" % (table, address, data))
@@ -635,6 +766,8 @@ def main():
     for case in cases:
         state = "reset at cycle %d" % case.reset_cycle if case.reset_cycle else \
             "error (%s)" % case.reason if case.error else "oversized" if case.oversized else "%d sequences" % case.count
+        if case.fail is not None and not case.reset_cycle:
+            state += ", resolve error at record %d" % case.fail
         print("%-22s %5d bytes  %s" % (case.name, len(case.block), state))
 
 

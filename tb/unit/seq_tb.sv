@@ -9,6 +9,17 @@ module seq_tb;
   logic [13:0] block_size = '0;
   logic [13:0] seq_offset = '0;
   logic [13:0] lit_base = '0;
+  logic        cancel = 1'b0;
+  logic        offsets_valid = 1'b0;
+  logic [13:0] rep_in_1 = '0;
+  logic [13:0] rep_in_2 = '0;
+  logic [13:0] rep_in_3 = '0;
+  logic [13:0] history = '0;
+  logic [13:0] lit_size = '0;
+  logic        resolve_error;
+  logic [13:0] rep_out_1;
+  logic [13:0] rep_out_2;
+  logic [13:0] rep_out_3;
   logic        busy;
   logic        done;
   logic        hist_free;
@@ -106,6 +117,13 @@ module seq_tb;
   int          reset_cycle;
   int          words;
   logic [63:0] word;
+  int          unit_reps [1:3];
+  int          unit_history;
+  int          unit_lit_size;
+  int          offsets_delay;             // -1 never
+  int          cancel_cycle;
+  int          expect_fail;               // first record to fail the resolve pass, -1 none
+  int          expect_reps [1:3];
   int          has_import;
   int          import_valid;
   int          import_count;
@@ -117,7 +135,7 @@ module seq_tb;
   int          expect_count;
   int          expect_valid;
   int          record_count;
-  int          records_same;              // one record stands for all
+  int          run_count;
   logic [15:0] expect_ll [0:65535];
   logic [15:0] expect_ml [0:65535];
   logic [31:0] expect_ofv [0:65535];
@@ -136,6 +154,10 @@ module seq_tb;
   int          last_record_cycle;
   bit          finished;
   bit          was_reset;
+  bit          offsets_seen;
+  bit          cancel_seen;
+  int          error_cycle;
+  int          quiet_cycles;              // since the last record
   int          total_sequences = 0;
   int          total_cycles = 0;
 
@@ -146,11 +168,16 @@ module seq_tb;
   endtask
 
   task automatic read_case();
+    int repeat_count;
     int ll;
     int ml;
     int ofv;
+    int index;
     void'($fscanf(file, "%s %d %d %d %d %d %d %d %d %d", name, unit_first, unit_size, unit_offset, unit_lit_base,
                   import_delay, ready_random, grant_mode, reset_cycle, words));
+    void'($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d", unit_reps[1], unit_reps[2], unit_reps[3], unit_history,
+                  unit_lit_size, offsets_delay, cancel_cycle, expect_fail, expect_reps[1], expect_reps[2],
+                  expect_reps[3]));
     for (int i = 0; i < 1024; i++) begin
       hist_mem[i] = {$urandom, $urandom};
       lb_mem[i] = {$urandom, $urandom};
@@ -163,14 +190,19 @@ module seq_tb;
     for (int i = 0; i < import_count; i++)
       void'($fscanf(file, "%d %d %h", import_table[i], import_addr[i], import_data[i]));
     void'($fscanf(file, "%d %d %d %d %d %d", expect_error, expect_oversized, expect_count, expect_valid, record_count,
-                  records_same));
-    for (int i = 0; i < record_count; i++) begin
-      if (records_same == 0 || i == 0)
-        void'($fscanf(file, "%h %h %h", ll, ml, ofv));
-      expect_ll[i] = 16'(ll);
-      expect_ml[i] = 16'(ml);
-      expect_ofv[i] = 32'(ofv);
+                  run_count));
+    index = 0;
+    for (int i = 0; i < run_count; i++) begin
+      void'($fscanf(file, "%d %h %h %h", repeat_count, ll, ml, ofv));
+      for (int j = 0; j < repeat_count; j++) begin
+        expect_ll[index] = 16'(ll);
+        expect_ml[index] = 16'(ml);
+        expect_ofv[index] = 32'(ofv);
+        index++;
+      end
     end
+    if (index != record_count)
+      $fatal(1, "case %s: %0d records in runs, header gives %0d", name, index, record_count);
     void'($fscanf(file, "%d", export_count));
     for (int i = 0; i < export_count; i++)
       void'($fscanf(file, "%d %d %h", export_table[i], export_addr[i], export_data[i]));
@@ -201,6 +233,8 @@ module seq_tb;
     else
       seq_ready <= 1'b1;
     if (seq_valid && seq_ready) begin
+      if (!offsets_seen && !cancel_seen)
+        fault($sformatf("record %0d before offsets_valid", received));
       // Records before the error of a corrupt section are not checked.
       if (expect_error == 0) begin
         if (received >= record_count)
@@ -220,6 +254,37 @@ module seq_tb;
     end
   end
 
+  // REPEAT OFFSETS
+  // Junk goes on the offset inputs until offsets_valid, so that a value taken early shows up.
+  task automatic drive_offsets(input bit valid);
+    offsets_valid <= valid;
+    rep_in_1 <= valid ? 14'(unit_reps[1]) : 14'($urandom);
+    rep_in_2 <= valid ? 14'(unit_reps[2]) : 14'($urandom);
+    rep_in_3 <= valid ? 14'(unit_reps[3]) : 14'($urandom);
+    history <= valid ? 14'(unit_history) : 14'($urandom);
+    lit_size <= valid ? 14'(unit_lit_size) : 14'($urandom);
+  endtask
+
+  // A failing record is held, so the records before it must all reach the sink and no
+  // other may follow before cancel. Corrupt sections carry junk records, which may fail.
+  task automatic watch_resolve();
+    if (resolve_error && !cancel_seen) begin
+      if (error_cycle == 0) begin
+        error_cycle = cycles;
+        if (expect_fail < 0 && expect_error == 0)
+          fault($sformatf("resolve_error after %0d records, expected none", received));
+      end
+      if (expect_fail < 0 || (received == expect_fail && quiet_cycles >= 32)) begin
+        cancel <= 1'b1;
+        cancel_seen = 1;
+      end else if (received > expect_fail || cycles - error_cycle > 20000) begin
+        fault($sformatf("%0d records before the resolve error, expected %0d", received, expect_fail));
+        cancel <= 1'b1;
+        cancel_seen = 1;
+      end
+    end
+  endtask
+
   task automatic run_case();
     int limit;
     received = 0;
@@ -232,6 +297,10 @@ module seq_tb;
     header_cycle = 0;
     free_cycle = 0;
     grant_random = grant_mode != 0;
+    offsets_seen = offsets_delay == 0;
+    cancel_seen = 0;
+    error_cycle = 0;
+    quiet_cycles = 0;
     lb_floor = unit_lit_base / 8;
     limit = 40000 + 4 * expect_count;
 
@@ -241,6 +310,8 @@ module seq_tb;
     block_size <= 14'(unit_size);
     seq_offset <= 14'(unit_offset);
     lit_base <= 14'(unit_lit_base);
+    cancel <= 1'b0;
+    drive_offsets(offsets_delay == 0);
     @(posedge clk);
     start <= 1'b0;
     first_unit <= 1'(($urandom));
@@ -258,12 +329,31 @@ module seq_tb;
     while (!finished && !was_reset && cycles < limit) begin
       @(posedge clk);
       cycles++;
+      quiet_cycles = (seq_valid && seq_ready) ? 0 : quiet_cycles + 1;
+      if (!offsets_seen)
+        drive_offsets(cycles == offsets_delay);
+      if (cycles == offsets_delay)
+        offsets_seen = 1;
+      if (cancel_cycle != 0 && cycles == cancel_cycle) begin
+        cancel <= 1'b1;
+        cancel_seen = 1;
+      end
+      watch_resolve();
+
+      // The lane cancels a unit on any error, which drains the engine. A record left there
+      // reaches the next unit and corrupts its section.
+      if (seq_error && !cancel_seen) begin
+        cancel <= 1'b1;
+        cancel_seen = 1;
+      end
       if (reset_cycle != 0 && cycles == reset_cycle) begin
         rst_n <= 1'b0;
+        cancel <= 1'b0;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         @(posedge clk);
-        if (busy || seq_valid || done || !hist_free || hdr_done || seq_error || fse_state_ready || lb_req || hist_req)
+        if (busy || seq_valid || done || !hist_free || hdr_done || seq_error || fse_state_ready || lb_req || hist_req ||
+            resolve_error)
           fault("unit not idle after the reset");
         was_reset = 1;
       end
@@ -302,6 +392,15 @@ module seq_tb;
     if (!hist_free)
       fault("hist_free low after done");
 
+    // RESOLVE PASS
+    if (expect_error == 0) begin
+      if (resolve_error != (expect_fail >= 0))
+        fault($sformatf("resolve_error %0d, expected %0d", resolve_error, expect_fail >= 0));
+      if (offsets_seen && (rep_out_1 != 14'(expect_reps[1]) || rep_out_2 != 14'(expect_reps[2]) || rep_out_3 != 14'(expect_reps[3])))
+        fault($sformatf("rep_out %0d %0d %0d, expected %0d %0d %0d", rep_out_1, rep_out_2, rep_out_3, expect_reps[1],
+                        expect_reps[2], expect_reps[3]));
+    end
+
     // MATCH LENGTH SUM
     if (expect_error == 0 && expect_oversized == 0) begin
       longint sum;
@@ -338,6 +437,7 @@ module seq_tb;
     repeat (4) @(posedge clk);
     if (busy)
       fault("busy after done");
+    cancel <= 1'b0;
 
     if (faults == 0) begin
       passed++;
@@ -365,9 +465,8 @@ module seq_tb;
       corrupt = 1;
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("cannot open %s", path);
-      $display("0 passed, 1 failed");
-      $finish;
+      $display("seq_tb: FAIL, cannot open %s", path);
+      $fatal(1, "no cases");
     end
     void'($fscanf(file, "%d", case_total));
 
@@ -392,6 +491,12 @@ module seq_tb;
       $display("%0d passed, %0d failed, %0d skipped", passed, failed, skipped);
     else
       $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $display("seq_tb: FAIL, %0d of %0d sections", failed, case_total);
+      $fatal(1, "sequences decoder bench failed");
+    end
+    if (skipped == 0)
+      $display("seq_tb: PASS, %0d sections", passed);
     $finish;
   end
 
