@@ -875,6 +875,8 @@ These parts were not checked:
 Late-order test
 ---------------
 
+Since step C4 (commit 69464cd) every handoff goes in address order behind the window description and offsets, and the receiver's late-order terms are gone. ``make late-order`` therefore no longer compiles its monitor, and it stands in ``signoff/pending`` outside CI. On the C4 RTL before those terms were removed, the lane testbench passed the case (23 units, no mismatch) and saw no late handoff, so the test failed its own count. The text below is that of the P3h design.
+
 The lane testbench ``tb/unit/lane_tb.sv`` (three lanes in a ring, see *Sitatunga-ZDEC design plan*, section Lane top, executor and ring, Verification) runs a case in which handoffs go out in the late order and the receiving lane drops part B words whose slots its executor has already claimed (same section, Ring messages). Since the sequences decoder starts beside the literals decoder (step P3 of section Rate steps), no handoff of the top-level cases takes that path, and a receiver that stopped counting those drops passed every top-level run. The case is written by ``tb/late/late_gen.py`` into ``tests/late/late_order`` and contains 23 units in seven frames:
 
 - Six frames of three blocks. The first block fills the 8 KiB window (log text compressed by the stream writer, or a raw block). The second is a busy block of 1,202 to 1,400 sequences, each one literal and a match of 4 or 5 bytes at an offset of up to 2,000 bytes, so it leaves room for only 364 to 455 records in its record queue. Its sequences decoder stalls on the full queue, and the executor starts before the sequence lengths are known. The third block needs nothing of the busy block but its offsets and window, so its executor overtakes part B. It is an RLE block of 8,192 bytes, a raw block or a compressed block with its own tables.
@@ -1097,3 +1099,13 @@ These parts were not checked:
 - weight sets that the builder must reject, and corrupt streams, ``cancel`` and the engine's ``error`` paths,
 - the two engines sharing the table in alternate cycles, and the bank select of the literals decoder,
 - other seeds of the generator and the simulator.
+
+Chain test
+----------
+
+The chain testbench ``tb/chain/zdec_chain_tb.sv`` drives ``zdec`` from the cases in ``tests/chain``, which ``model/gen_chain_cases.py`` writes with the model's own stream writer and checks against libzstd (see *Chain test vectors of zdec*). It uses the locked stream checker and holds ``m_axis_tready`` low in random cycles from seed 1. Its cases load the overlapped executors: first matches into the block before at every residue mod 8, units of 1,025 words, repeat offsets through raw and RLE units, faults found only in the resolve pass, and kept literal streams with a corrupt stream, each in mid-chain. ``make chain-test`` passes only on the testbench's verdict for all five cases, ``make chain-cases`` fails when the files are stale, and ``make chain-test-bad`` must see the testbench fail on a changed output byte, a changed status code and a missing file. All three are in CI. On commit 3bc5e9c four cases failed, on the window of a 1,025-word unit and on a hang behind a block of 8,200 bytes. Both are fixed (commits a0dabfc and 69464cd), and all five cases pass from commit 69464cd on.
+
+Sequences decoder unit testbench
+--------------------------------
+
+``make seq-unit`` runs ``tb/unit/seq_tb.sv`` on the 52 sections of ``tests/cases/unit_seq/cases.txt`` (see *Sitatunga-ZDEC design plan*, section Sequences section decoder). ``make seq-unit-bad`` breaks the swap of repeat code 2 in the resolve pass and must see record mismatches. Both are in CI. Before commit b2cc5db the testbench failed two sections at seed 1 and five at seed 3, behind a section whose engine stops on a length above 0xFFFF; all 52 pass at seeds 1 to 4 from that commit on.
