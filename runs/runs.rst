@@ -334,6 +334,24 @@ and macros over the core, with the lanes counted as macros at the top.
      - 0 (141 over the adjusted capacity)
      - 0
      - 79.9%
+   * - 25
+     - lane
+     - a4ca280
+     - GDS and views
+     - +8.2 / 0
+     - +5.0
+     - 0 (72 over the adjusted capacity)
+     - 0
+     - 54.0%
+   * - 26
+     - top
+     - a4ca280
+     - GDS and views
+     - +30.9 / 0
+     - +20.7
+     - 0 (137 over the adjusted capacity)
+     - 0
+     - 79.9%
 
 Sign-off runs
 -------------
@@ -491,3 +509,15 @@ counts judged markers in the windows drawn.
      - whole
      - SIGNOFF OPEN, 28 passed, goals open
      - ``signoff/steps_p3h.txt``
+   * - step C4, lane
+     - lane, run 25
+     - a4ca280 (clone, ``make signoff RECORD=1``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/step_c4.txt``
+   * - step C4, top
+     - top, run 26
+     - 2839407 (same clone, bump points regenerated)
+     - whole
+     - SIGNOFF OPEN, 28 passed, goals open
+     - ``signoff/step_c4.txt``
