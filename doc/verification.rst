@@ -177,7 +177,7 @@ Before the RTL was written, every run passed against a replay model of ``zdec`` 
      - output stops in mid-case
      - no progress for 50000 cycles
 
-The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy. Before commit add1073 ``exec_queue`` failed its bound on every lane. Since then the sequences decoder drains its record queue first, the copy costs about half as many cycles, and it stays under the bound.
+The run ``exec_queue`` was checked on the RTL instead. In a copy of ``zdec_exec`` whose count of commands in flight always includes front end stage B, the queue holds one command fewer and no output changes. The other eleven runs still passed on that copy. ``exec_queue`` stays under its bound on every lane, because the sequences decoder drains its record queue before the copy starts.
 
 Sign-off's mutant changes lane 5 alone. With the copy in lane 5 only, that lane runs 359 cycles beyond the model and the others 119 to 127, so ``exec_queue`` fails on the agreement between lanes:
 
@@ -1105,29 +1105,29 @@ These parts were not checked:
 Chain test
 ----------
 
-The chain testbench ``tb/chain/zdec_chain_tb.sv`` drives ``zdec`` from the cases in ``tests/chain``, which ``model/gen_chain_cases.py`` writes with the model's own stream writer and checks against libzstd (see *Chain test vectors of zdec*). It uses the locked stream checker and holds ``m_axis_tready`` low in random cycles from seed 1. Its cases load the overlapped executors: first matches into the block before at every residue mod 8, units of 1,025 words, repeat offsets through raw and RLE units, faults found only in the resolve pass, and kept literal streams with a corrupt stream, each in mid-chain. ``make chain-test`` passes only on the testbench's verdict for all five cases, ``make chain-cases`` fails when the files are stale, and ``make chain-test-bad`` must see the testbench fail on a changed output byte, a changed status code and a missing file. All three are in CI. On commit 3bc5e9c four cases failed, on the window of a 1,025-word unit and on a hang behind a block of 8,200 bytes. Both are fixed (commits a0dabfc and 69464cd), and all five cases pass from commit 69464cd on.
+The chain testbench ``tb/chain/zdec_chain_tb.sv`` drives ``zdec`` from the cases in ``tests/chain``, which ``model/gen_chain_cases.py`` writes with the model's own stream writer and checks against libzstd (see *Chain test vectors of zdec*). It uses the locked stream checker and holds ``m_axis_tready`` low in random cycles from seed 1. Its cases load the overlapped executors: first matches into the block before at every residue mod 8, units of 1,025 words, repeat offsets through raw and RLE units, faults found only in the resolve pass, and kept literal streams with a corrupt stream, each in mid-chain. ``make chain-test`` passes only on the testbench's verdict for all five cases, ``make chain-cases`` fails when the files are stale, and ``make chain-test-bad`` must see the testbench fail on a changed output byte, a changed status code and a missing file. All three are in CI. All five cases pass.
 
 Sequences decoder unit testbench
 --------------------------------
 
-``make seq-unit`` runs ``tb/unit/seq_tb.sv`` on the 52 sections of ``tests/cases/unit_seq/cases.txt`` (see *Sitatunga-ZDEC design plan*, section Sequences section decoder). ``make seq-unit-bad`` breaks the swap of repeat code 2 in the resolve pass and must see record mismatches. Both are in CI. Before commit b2cc5db the testbench failed two sections at seed 1 and five at seed 3, behind a section whose engine stops on a length above 0xFFFF; all 52 pass at seeds 1 to 4 from that commit on.
+``make seq-unit`` runs ``tb/unit/seq_tb.sv`` on the 52 sections of ``tests/cases/unit_seq/cases.txt`` (see *Sitatunga-ZDEC design plan*, section Sequences section decoder). ``make seq-unit-bad`` breaks the swap of repeat code 2 in the resolve pass and must see record mismatches. Both are in CI. All 52 sections pass.
 Ring and handoff tests
 ----------------------
 
-``make repair-ring-test`` runs the chain testbench on the nine cases of ``tests/cases/repair_ring``, which ``model/gen_repair_ring_cases.py`` writes: two streams whose next handoff follows a unit's last tail word on the ring, four frames of a raw byte and a block of Huffman literals, a kill that meets a raw unit while it forwards its kept entropy state (alone and followed by a frame whose sixth unit lands on the same lane), a raw unit whose output would overwrite the kept state of a table in Repeat_Mode, and three streams of 40 small frames of one to six blocks. Where a case marks its counts exact, the testbench reads LANE_UNITS of every lane although the frame is corrupt, so a unit that never closes fails it. ``make repair-ring-cases`` fails when the files are stale, and ``make repair-ring-test-bad`` must see the testbench fail on a changed byte, a changed status code, a wrong unit count and a missing file. All three are in CI. On commit cf75207 every one of the nine cases failed: seven stopped the engine, ``kill_forward`` left LANE_UNITS of lane 0 at 1 and ``kept_state`` gave wrong bytes from byte 320. All nine pass with the mends of commits 2478ede, 535e831 and af2e78a, on commit de49f79.
+``make repair-ring-test`` runs the chain testbench on the nine cases of ``tests/cases/repair_ring``, which ``model/gen_repair_ring_cases.py`` writes: two streams whose next handoff follows a unit's last tail word on the ring, four frames of a raw byte and a block of Huffman literals, a kill that meets a raw unit while it forwards its kept entropy state (alone and followed by a frame whose sixth unit lands on the same lane), a raw unit whose output would overwrite the kept state of a table in Repeat_Mode, and three streams of 40 small frames of one to six blocks. Where a case marks its counts exact, the testbench reads LANE_UNITS of every lane although the frame is corrupt, so a unit that never closes fails it. ``make repair-ring-cases`` fails when the files are stale, and ``make repair-ring-test-bad`` must see the testbench fail on a changed byte, a changed status code, a wrong unit count and a missing file. All three are in CI. All nine cases pass.
 
 Format tests
 ------------
 
-``make repair-format-test`` runs the chain testbench on the ten cases of ``tests/cases/repair_format``, which ``model/gen_repair_format_cases.py`` writes: complete frames without a checksum that end their stream (a software frame with a raw block of 100 bytes, two software frames whose last block is an empty raw block, a decoded frame with an empty last block and the frame of an empty input), the same frames followed by another frame, a block that decodes to 2,004 bytes in a 1 KiB window with its control at exactly 1,024 bytes, and compressed and treeless literals of regenerated size 0. ``make repair-format-cases`` and ``make repair-format-test-bad`` work as for the ring cases. All three are in CI. On commit cf75207 eight of the ten cases failed, and the two controls passed. All ten pass with the mends of commits 87f3b53, ed62f8e and 4da351a, on commit de49f79.
+``make repair-format-test`` runs the chain testbench on the ten cases of ``tests/cases/repair_format``, which ``model/gen_repair_format_cases.py`` writes: complete frames without a checksum that end their stream (a software frame with a raw block of 100 bytes, two software frames whose last block is an empty raw block, a decoded frame with an empty last block and the frame of an empty input), the same frames followed by another frame, a block that decodes to 2,004 bytes in a 1 KiB window with its control at exactly 1,024 bytes, and compressed and treeless literals of regenerated size 0. ``make repair-format-cases`` and ``make repair-format-test-bad`` work as for the ring cases. All three are in CI. All ten cases pass.
 
 Core reset testbench
 --------------------
 
-``make reset-test`` runs ``tb/reset/zdec_reset_tb.sv`` on the frames of ``tests/cases/reset``, which ``model/gen_reset_cases.py`` writes. It releases ``rst_n`` alone 102 times, after 40 to 79 ``clk`` cycles, in 17 bins of the ``pclk`` phase, offers a skippable, a decoded or a software frame in the first cycle of ``s_axis_tready`` and checks the packet, both status entries with their frame numbers, FIFO_OVERFLOW, the frame counters and an APB read in the first ``pclk`` cycle after the release. Twelve more runs read three entries back, then pull ``rst_n`` low during back-to-back STATUS reads with one FIFO_DATA read and IRQ_EN set, and check FIFO_COUNT, FIFO_NOT_EMPTY, ``irq`` and the data read. ``make reset-test-bad`` expects a wrong entry and must see the testbench fail on it. Both are in CI. On commit cf75207 34 of the 114 runs failed: 22 entries lost after the release, FIFO_COUNT 29 in four entry runs and ``irq`` high in all twelve. All runs pass with the mend of commits e6d86ba to 3aa6c59, on commit de49f79. A decoded frame ends too late after the release to show the lost entry.
+``make reset-test`` runs ``tb/reset/zdec_reset_tb.sv`` on the frames of ``tests/cases/reset``, which ``model/gen_reset_cases.py`` writes. It releases ``rst_n`` alone 102 times, after 40 to 79 ``clk`` cycles, in 17 bins of the ``pclk`` phase, offers a skippable, a decoded or a software frame in the first cycle of ``s_axis_tready`` and checks the packet, both status entries with their frame numbers, FIFO_OVERFLOW, the frame counters and an APB read in the first ``pclk`` cycle after the release. Twelve more runs read three entries back, then pull ``rst_n`` low during back-to-back STATUS reads with one FIFO_DATA read and IRQ_EN set, and check FIFO_COUNT, FIFO_NOT_EMPTY, ``irq`` and the data read. ``make reset-test-bad`` expects a wrong entry and must see the testbench fail on it. Both are in CI. All 114 runs pass. A decoded frame ends too late after the release to show a lost entry.
 
 Literals decoder unit testbench
 -------------------------------
 
-``make lit-unit`` runs ``tb/unit/lit_tb.sv`` on the 62 cases of ``tests/cases/unit_lit`` in both of its passes (see *Sitatunga-ZDEC design plan*, section Literals section decoder), ``make lit-unit-cases`` fails when the cases are stale, and ``make lit-unit-bad`` must see a changed literal fail. All three are in CI. The testbench had not compiled since step P3 added ``seq_early``, which it now checks. On the literals decoder of commit 4da351a^ the eight cases of a single stream of no literals fail (108 of 124 runs pass), and all 124 pass on commit de49f79.
+``make lit-unit`` runs ``tb/unit/lit_tb.sv`` on the 62 cases of ``tests/cases/unit_lit`` in both of its passes (see *Sitatunga-ZDEC design plan*, section Literals section decoder), ``make lit-unit-cases`` fails when the cases are stale, and ``make lit-unit-bad`` must see a changed literal fail. All three are in CI. The testbench also checks ``seq_early``. All 124 runs pass.
 
