@@ -481,6 +481,8 @@ class FrameDecoder:
         if streams == 1:
             literals = self.decode_huffman_stream(buf[pos:section_end], regenerated, table, 0)
             return literals, section_end
+        if regenerated == 0:
+            raise ZstdError("four-stream literals of size 0")
         if section_end - pos < 10:
             raise ZstdError("four-stream literals too short for the jump table")
         sizes = [int.from_bytes(buf[pos + 2 * i:pos + 2 * i + 2], "little") for i in range(3)]

@@ -205,6 +205,16 @@ def test_too_few_literals_for_four_streams():
     assert "too few for four streams" in frame_error(frame_of(body))
 
 
+def test_four_streams_of_no_literals():
+    weights = sw.huffman_weights(b"abcdef")
+    codes = sw.huffman_codes(zd.build_huffman_table(weights))
+    streams = [sw.huffman_stream(b"", codes)] * 4
+    payload = sw.direct_weights(weights)
+    payload += b"".join(len(s).to_bytes(2, "little") for s in streams[:3]) + b"".join(streams)
+    body = sw.literals_header_huffman(2, 4, 0, len(payload)) + payload + b"\x00"
+    assert "four-stream literals of size 0" in frame_error(frame_of(body))
+
+
 def test_huffman_description_missing():
     body = sw.literals_header_huffman(2, 1, 10, 0) + b"\x00"
     assert "description missing" in frame_error(frame_of(body))
