@@ -698,6 +698,7 @@ module zdec_lane
     .rep_in_2        (seq_rep_in_2),
     .rep_in_3        (seq_rep_in_3),
     .history         (exec_history),
+    .window          (unit_rle_size),
     .lit_size        (lit_size),
     .resolve_error   (seq_resolve_error),
     .rep_out_1       (seq_rep_1),

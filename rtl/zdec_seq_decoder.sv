@@ -17,6 +17,7 @@ module zdec_seq_decoder (
   input  logic [13:0] rep_in_2,
   input  logic [13:0] rep_in_3,
   input  logic [13:0] history,
+  input  logic [13:0] window,             // frame's window size, at most 8192
   input  logic [13:0] lit_size,
   output logic        resolve_error,
   output logic [13:0] rep_out_1,
@@ -591,6 +592,7 @@ module zdec_seq_decoder (
     .rep_in_2      (rep_in_2),
     .rep_in_3      (rep_in_3),
     .history       (history),
+    .window        (window),
     .lit_size      (lit_size),
     .match_total   (match_total),
     .in_valid      (engine_record_valid),

@@ -12,6 +12,7 @@ module zdec_seq_resolve (
   input  logic [13:0] rep_in_2,
   input  logic [13:0] rep_in_3,
   input  logic [13:0] history,
+  input  logic [13:0] window,             // frame's window size, at most 8192
   input  logic [13:0] lit_size,
   input  logic [16:0] match_total,        // of the records passed on
 
@@ -114,7 +115,7 @@ module zdec_seq_resolve (
 
     reach = {4'd0, history} + position + {2'b00, ll};
     bad = position + {2'b00, ll} + {2'b00, ml} > WINDOW || lits_used + {2'b00, ll} > {4'd0, lit_size};
-    if (ml != 16'd0 && (beyond_window || offset == 15'd0 || offset > 15'd8192 || {3'd0, offset} > reach))
+    if (ml != 16'd0 && (beyond_window || offset == 15'd0 || offset > {1'b0, window} || {3'd0, offset} > reach))
       bad = 1'b1;
   end
 

@@ -15,6 +15,7 @@ module seq_tb;
   logic [13:0] rep_in_2 = '0;
   logic [13:0] rep_in_3 = '0;
   logic [13:0] history = '0;
+  logic [13:0] window = 14'd8192;         // cases are of 8 KiB windows
   logic [13:0] lit_size = '0;
   logic        resolve_error;
   logic [13:0] rep_out_1;
