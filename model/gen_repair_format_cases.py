@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import random
 import sys
 from pathlib import Path
 
@@ -11,6 +12,7 @@ import zstd_decode as zd
 ROOT = Path(__file__).resolve().parent.parent
 REPAIR = ROOT / "tests" / "cases" / "repair_format"
 MAGIC = zd.ZSTD_MAGIC.to_bytes(4, "little")
+KIB = gc.KIB
 
 require = gc.require
 
@@ -58,6 +60,36 @@ def window_block_frame(match_length):
     return MAGIC + bytes([0x00, 0x00]) + sw.block_header("compressed", len(body), True) + body
 
 
+def offset_frame(raw_sizes, literal_count, match_length, offset):
+    """1 KiB window, no checksum: raw blocks of random bytes, then a last
+    compressed block of raw literals and one sequence at the given offset."""
+    data = random.Random(KIB).randbytes(sum(raw_sizes) + literal_count)
+    builder = sw.FrameBuilder(window_size=KIB, checksum=False, content_size=False)
+    start = 0
+    for size in raw_sizes:
+        builder.raw(data[start:start + size])
+        start += size
+    literals, _ = sw.encode_literals(data[start:], "raw")
+    sequences, _ = sw.encode_sequences([(literal_count, match_length, offset + 3)],
+                                       ("predefined",) * 3, [None] * 3)
+    if offset > KIB:
+        builder.corrupt_body(literals + sequences)
+    else:
+        builder.compressed_body(literals + sequences)
+    return builder.frame()
+
+
+def single_segment_frame():
+    """Single segment, content size 1,500 and no checksum: a raw block of
+    1,450 random bytes, then a compressed block of 10 raw literals and a
+    match of 40 bytes at offset 1,400."""
+    data = random.Random(1500).randbytes(1460)
+    builder = sw.FrameBuilder(window_size=1500, checksum=False, single_segment=True)
+    builder.raw(data[:1450])
+    builder.sequences_block(data[1450:], [(10, 40, 1400 + 3)], "raw")
+    return builder.frame()
+
+
 def empty_literals_frame():
     """Raw "xy", compressed literals of regenerated size 0 in one stream of
     its end bit alone and no sequences, raw "z"."""
@@ -93,6 +125,19 @@ def decoded(frame):
     gc.valid(frame)
     header = zd.parse_frame_header(frame, 0)
     require(not header.checksum_flag, "frame has a checksum")
+    return frame
+
+
+def beyond_window(frame):
+    """A frame that is corrupt only for an offset beyond its window. The
+    model's decoder tests the frame's start first, so the offset reaches no
+    further back than that. libzstd decodes such a frame, so it checks only
+    the blocks before the bad one."""
+    result = zd.decode_frame(frame)
+    require(result.truncated is None and result.error is not None
+            and "beyond the window" in result.error, f"model gives {result.error}")
+    theirs = sw.libzstd_decompress(frame)
+    require(theirs[:result.good_bytes] == bytes(result.content), "decoders disagree")
     return frame
 
 
@@ -147,6 +192,40 @@ def case_window_exact():
     return [frame], [0]
 
 
+def case_offset_over_window():
+    frame = beyond_window(offset_frame([1000, 1000], 4, 16, 1500))
+    require(zd.decode_frame(frame).blocks[2].max_offset == 1500, "offset is not 1,500")
+    return [frame], [2]
+
+
+def case_offset_at_window():
+    frame = decoded(offset_frame([1000, 1000], 4, 16, KIB))
+    require(zd.decode_frame(frame).blocks[2].max_offset == KIB, "offset is not the window")
+    return [frame], [0]
+
+
+def case_offset_over_window_literals():
+    frame = beyond_window(offset_frame([100], 1000, 20, KIB + 1))
+    require(zd.decode_frame(frame).blocks[1].max_offset == KIB + 1, "offset is not 1,025")
+    return [frame], [2]
+
+
+def case_offset_at_window_literals():
+    frame = decoded(offset_frame([100], 1000, 20, KIB))
+    require(len(zd.decompress(frame)) == 1120, "frame is not 1,120 bytes")
+    return [frame], [0]
+
+
+def case_offset_single_segment():
+    frame = decoded(single_segment_frame())
+    result = zd.decode_frame(frame)
+    require(result.header.single_segment and result.header.window_size == 1500,
+            "window is not a content size of 1,500")
+    require(result.blocks[1].max_offset == 1400 and len(result.content) == 1500,
+            "frame is not 1,500 bytes with an offset of 1,400")
+    return [frame], [0]
+
+
 def case_empty_literals():
     frame = gc.valid(empty_literals_frame())
     block = zd.decode_frame(frame).blocks[1]
@@ -170,6 +249,11 @@ CASE_LIST = {
     "end_control": case_end_control,
     "window_over": case_window_over,
     "window_exact": case_window_exact,
+    "offset_over_window": case_offset_over_window,
+    "offset_at_window": case_offset_at_window,
+    "offset_over_window_literals": case_offset_over_window_literals,
+    "offset_at_window_literals": case_offset_at_window_literals,
+    "offset_single_segment": case_offset_single_segment,
     "empty_literals": case_empty_literals,
     "empty_treeless": case_empty_treeless,
 }
@@ -181,15 +265,17 @@ README = """Format repair test vectors of zdec
 ==================================
 
 These cases hold data frames that end exactly where their stream ends,
-blocks that decode to more than a window below 8 KiB, and compressed
-literals of regenerated size 0. They are written by
+blocks that decode to more than a window below 8 KiB, offsets beyond such a
+window, and compressed literals of regenerated size 0. They are written by
 ``model/gen_repair_format_cases.py``, and ``make repair-format-cases`` fails
 when the files here differ from what the generator writes. The expected
 results come from the engine model of the interface specification, and the
 generator stops unless the model gives the status codes listed below. Every
-decodable frame is read by both the model's own decoder and libzstd, and the
-corrupt one is refused by both. The file format is that of the top-level
-cases (see *Test vectors of zdec*, section File format), and ``make
+decodable frame is read by both the model's own decoder and libzstd. A
+corrupt frame is refused by both, except where its only fault is an offset
+beyond the window. libzstd decodes such a frame, so its output is compared
+with the model's only up to the corrupt block. The file format is that of the
+top-level cases (see *Test vectors of zdec*, section File format), and ``make
 repair-format-test`` runs each case on the chain testbench
 ``tb/chain/zdec_chain_tb.sv``.
 
@@ -197,8 +283,11 @@ The codes follow the interface (*Interface of zdec*, sections Input stream
 and Status entries). A frame that is complete when its stream ends is not
 truncated. The block size limit of a decoded frame is its window size, for
 the decoded size of a block as well as for its Block_Size (RFC 8878, section
-3.1.1.2.4). A single Huffman stream with an empty content holds its end bit
-alone and is legal (RFC 8878, section 3.1.1.3.1.1).
+3.1.1.2.4). An offset reaches back at most the window size, whether its
+source lies in the same block or an earlier one, and with Single_Segment_flag
+set the window size is the frame content size. A single Huffman stream with
+an empty content holds its end bit alone and is legal (RFC 8878, section
+3.1.1.3.1.1).
 
 Cases
 -----
@@ -247,6 +336,31 @@ with ``s_axis_tlast`` on its last byte.
      - the same frame with match length 1,020, which decodes to exactly the
        window of 1,024 bytes
      - 0
+   * - ``offset_over_window``
+     - a frame with a 1 KiB window and no checksum of two raw blocks of 1,000
+       random bytes and a compressed block of 4 raw literals and one sequence
+       of 4 literals, match length 16 and offset 1,500. The offset lies
+       within the 2,004 bytes decoded so far. The packet and status are
+       checked as for ``window_over``.
+     - 2
+   * - ``offset_at_window``
+     - the same frame with offset 1,024, which decodes to 2,020 bytes
+     - 0
+   * - ``offset_over_window_literals``
+     - a frame with a 1 KiB window and no checksum of a raw block of 100
+       random bytes and a compressed block of 1,000 raw literals and one
+       sequence of 1,000 literals, match length 20 and offset 1,025, which
+       reaches into the raw block
+     - 2
+   * - ``offset_at_window_literals``
+     - the same frame with offset 1,024, which decodes to 1,120 bytes
+     - 0
+   * - ``offset_single_segment``
+     - a single-segment frame with a content size of 1,500 and no checksum,
+       of a raw block of 1,450 random bytes and a compressed block of 10 raw
+       literals and one sequence of 10 literals, match length 40 and offset
+       1,400
+     - 0
    * - ``empty_literals``
      - a frame with an 8 KiB window and a checksum of three blocks: raw
        ``xy``, a compressed block ``02 c0 00 81 10 01 00`` (compressed
@@ -261,7 +375,9 @@ with ``s_axis_tlast`` on its last byte.
        0, compressed size 1, no sequences) and raw ``z``
      - 0
 
-Counters are exact in every case but ``window_over``.
+Counters are exact in every case but ``window_over``,
+``offset_over_window`` and ``offset_over_window_literals``, where only the
+frame codes are checked.
 """
 
 
