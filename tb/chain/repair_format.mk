@@ -1,12 +1,15 @@
 # FORMAT REPAIR CASES
 # The chain testbench on the cases of tests/cases/repair_format, which
 # model/gen_repair_format_cases.py writes: frames that end exactly where
-# their stream ends, a block above a 1 KiB window and compressed literals of
-# regenerated size 0. repair-format-cases fails when the folder is stale.
+# their stream ends, a block above a 1 KiB window, offsets beyond a 1 KiB
+# window and compressed literals of regenerated size 0. repair-format-cases
+# fails when the folder is stale.
 REPAIR := build/repair_format
 REPAIR_CASES := tests/cases/repair_format
 REPAIR_NAMES := end_software_raw end_software_empty end_software_reserved end_decoded_empty_last \
-	end_empty_input end_control window_over window_exact empty_literals empty_treeless
+	end_empty_input end_control window_over window_exact offset_over_window offset_at_window \
+	offset_over_window_literals offset_at_window_literals offset_single_segment \
+	empty_literals empty_treeless
 REPAIR_SEED := 1
 REPAIR_FILES = $(SIM_MODELS) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(RTL) \
 	tb/zdec_tb_stream_check.sv tb/chain/zdec_chain_tb.sv
