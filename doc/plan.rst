@@ -308,7 +308,7 @@ C4 and C9 change the ring protocol. The rules below take in the findings S1 to S
 Resolve pass (C4):
 
 - The sequences decoder resolves each record's repeat offset as it decodes it, once the predecessor's final offsets have arrived (at once for a first unit), and the executor starts on the first resolved record. The record queue therefore never has to hold a whole block.
-- Every check that the executor makes on a sequence (offset 0 or above 8,192, an offset above ``h`` plus the output before it, a unit above 8,192 bytes, literals that run out) is made in the resolve pass.
+- Every check that the executor makes on a sequence (offset 0 or above the window size, an offset above ``h`` plus the output before it, a unit above 8,192 bytes, literals that run out) is made in the resolve pass.
 - The unit's own final offsets and its info beat are sent when the last record is resolved and checked, behind the entropy state. A unit with kept literal streams sends them only once every literal word is ready without ``lit_error``. A kill therefore never follows the offsets.
 - A unit error cancels the sequences decoder as it does the literals decoder, so a unit whose predecessor was killed before its offsets ends.
 

@@ -1119,7 +1119,14 @@ Ring and handoff tests
 Format tests
 ------------
 
-``make repair-format-test`` runs the chain testbench on the ten cases of ``tests/cases/repair_format``, which ``model/gen_repair_format_cases.py`` writes: complete frames without a checksum that end their stream (a software frame with a raw block of 100 bytes, two software frames whose last block is an empty raw block, a decoded frame with an empty last block and the frame of an empty input), the same frames followed by another frame, a block that decodes to 2,004 bytes in a 1 KiB window with its control at exactly 1,024 bytes, and compressed and treeless literals of regenerated size 0. ``make repair-format-cases`` and ``make repair-format-test-bad`` work as for the ring cases. All three are in CI. All ten cases pass.
+``make repair-format-test`` runs the chain testbench on the 15 cases of ``tests/cases/repair_format``, which ``model/gen_repair_format_cases.py`` writes: complete frames without a checksum that end their stream (a software frame with a raw block of 100 bytes, two software frames whose last block is an empty raw block, a decoded frame with an empty last block and the frame of an empty input), the same frames followed by another frame, a block that decodes to 2,004 bytes in a 1 KiB window with its control at exactly 1,024 bytes, offsets beyond a 1 KiB window that stay within the output so far, and compressed and treeless literals of regenerated size 0. The offset cases are:
+
+- ``offset_over_window``: an offset of 1,500 into two earlier raw blocks of 1,000 bytes makes the frame corrupt (code 2), and the first 2,000 bytes are given.
+- ``offset_over_window_literals``: an offset of 1,025 behind 1,000 literals of its own block, reaching into a raw block of 100 bytes, makes the frame corrupt, and the first 100 bytes are given.
+- ``offset_at_window`` and ``offset_at_window_literals``: the same frames with an offset of exactly 1,024 decode (code 0) to 2,020 and 1,120 bytes.
+- ``offset_single_segment``: a single-segment frame with a content size of 1,500, whose window is 1,500 bytes, decodes with an offset of 1,400.
+
+libzstd decodes the two frames with an offset beyond the window, so only the model's decoder refuses them. ``make repair-format-cases`` and ``make repair-format-test-bad`` work as for the ring cases. All three are in CI. All 15 cases pass.
 
 Core reset testbench
 --------------------

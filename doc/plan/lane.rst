@@ -133,7 +133,7 @@ The executor forms the unit's output in a 16-byte staging register and writes on
    * - copy engine
      - copies up to 8 bytes a cycle into the staging register and queues each completed word for the history ring (six entries)
 
-A sequence is corrupt, and the unit with it, when its offset is 0 or above 8,192, when it reaches before the frame start (offset above ``h`` plus the output before the match), when the unit grows beyond 8,192 bytes, or when the literals run out. A compressed unit is told its frame's window size only as its block size limit, which is compared with the unit's decoded size, so an offset between the window size and 8,192 is not caught here.
+A sequence is corrupt, and the unit with it, when its offset is 0 or above the frame's window size, when it reaches before the frame start (offset above ``h`` plus the output before the match), when the unit grows beyond 8,192 bytes, or when the literals run out. A compressed unit carries its frame's window size (at most 8,192) on ``blk_size`` as its block size limit, and the lane also compares the unit's decoded size with it.
 
 A copy cycle takes its bytes from the phase in progress and, when that phase ends inside the cycle, from the next one as well. A literal run can be followed by its own match when the match is read from the ring. A match can be followed by the literals of the next command, or by the next command's match when that command has no literals, its match is read from the ring and it goes on past the cycle. The match queue shows the bytes of that next match behind the one that ends. A literal run takes the literal stream or the RLE byte. A match with an offset ``o`` of 1 to 16 takes its bytes from a register of the last 16 output bytes, byte ``i`` of the cycle being recent byte ``16 - o + (i mod o)``, so a short repeat gives 8 bytes a cycle. Such a match always starts a cycle of its own, because its pattern may include the literals just before it. A longer match takes the match stream.
 
@@ -398,4 +398,3 @@ What is not built
 - A compressed block with raw literals that overflow the literal buffer (``lit_oversized`` or ``seq_oversized``, from 8,153 bytes), or with Huffman literals that leave no room for a region (above 8,144 bytes), is reported as corrupt.
 - The output port reads every word back from the history ring, a few cycles after it is written, instead of taking it from the executor's write port.
 - A copy cycle takes at most two segments.
-- Offsets are checked against 8,192 bytes, not against the frame's own window size.

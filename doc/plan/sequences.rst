@@ -147,7 +147,7 @@ Bits left over are found only at the last sequence, so records can precede ``seq
 Results
 -------
 
-The unit testbench (``tb/unit/seq_tb.sv`` with cases written by ``tb/unit/seq_cases.py``) runs 52 sections, each with its own starting repeat offsets, history and ``lit_size``, against a Python model of the format and of the resolve pass, with random grants on both memory ports and random ``seq_ready``, and ten of them aim at the resolve pass (every repeat code with and without literals, an offset of 0, an offset one beyond the history, literals running out, 8,193 bytes of output, a late ``offsets_valid`` and a cancel while records wait). Besides every record, ``seq_last``, the flags, the match length sum, the exported descriptions, writes below ``lit_base`` and ``busy`` after ``done``, it checks ``rep_out_1`` to ``rep_out_3`` and the record at which ``resolve_error`` is raised, after which the testbench asserts ``cancel`` and the remaining records must arrive with their offset values.
+The unit testbench (``tb/unit/seq_tb.sv`` with cases written by ``tb/unit/seq_cases.py``) runs 52 sections, each with its own starting repeat offsets, history and ``lit_size`` and a window of 8,192 bytes, against a Python model of the format and of the resolve pass, with random grants on both memory ports and random ``seq_ready``, and ten of them aim at the resolve pass (every repeat code with and without literals, an offset of 0, an offset one beyond the history, literals running out, 8,193 bytes of output, a late ``offsets_valid`` and a cancel while records wait). Besides every record, ``seq_last``, the flags, the match length sum, the exported descriptions, writes below ``lit_base`` and ``busy`` after ``done``, it checks ``rep_out_1`` to ``rep_out_3`` and the record at which ``resolve_error`` is raised, after which the testbench asserts ``cancel`` and the remaining records must arrive with their offset values.
 
 .. list-table::
    :header-rows: 1

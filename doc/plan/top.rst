@@ -201,4 +201,3 @@ Not built
 
 - The top's own scan chains (``scan_out[27:24]`` is tied to 0 until layout stitches them).
 - ``blk_last`` of pass-through chunks (see the table above).
-- Offsets are checked against 8,192 bytes, not against the frame's window size (a compressed unit gets the window size only as its block size limit).
