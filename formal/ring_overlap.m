@@ -4,6 +4,7 @@ const
   BLOCKS : 2;             -- blocks in every frame, one output word each
   WINDOW : 3;             -- window and history ring, in words
   BLOCK_WORDS : 1;        -- compressed block, from history word 0
+  STATE_WORDS : 1;        -- kept entropy state of a raw or RLE unit, from history word 0
   SKIP_LIST : true;       -- words the receiver cannot take yet are skipped
   FAULTS : true;          -- runs with a corrupt block or the end of the stream
   MAX_UNITS : FRAMES * BLOCKS + 1;
@@ -230,7 +231,7 @@ begin
 end;
 
 -- A raw or RLE unit that is not last keeps the entropy state that it forwards
--- in history word 0 until it has been sent.
+-- in history words 0 and up until it has been sent.
 function keeps_state(l : lane_t) : boolean;
 var c : context_t;
 begin
@@ -254,7 +255,7 @@ begin
   if compressed(r) & s < BLOCK_WORDS & lane[r].read <= s then
     return false;
   end;
-  if keeps_state(r) & s = 0 then
+  if keeps_state(r) & s < STATE_WORDS then
     return false;
   end;
   if old_forward_pending(r, s) then
@@ -263,14 +264,19 @@ begin
   return true;
 end;
 
--- A raw or RLE unit stores the state in history word 0, which the old forward
--- may still have to read.
+-- A raw or RLE unit stores the state in history words 0 and up, which the old
+-- forward may still have to read.
 function accepts_state(r : lane_t) : boolean;
 begin
   if drops_input(r) | lane[r].kind != RAW_BLOCK | lane[r].last then
     return true;
   end;
-  return !old_forward_pending(r, 0);
+  for s : slot_t do
+    if s < STATE_WORDS & old_forward_pending(r, s) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- FORWARD CONDITIONS
@@ -420,7 +426,7 @@ begin
       if slot_pending(l, c, s) then
         needed := true;
       end;
-      if s = 0 & forward[l][c].active & !forward[l][c].killed & !forward[l][c].entropy_sent
+      if s < STATE_WORDS & forward[l][c].active & !forward[l][c].killed & !forward[l][c].entropy_sent
          & forward[l][c].kind = RAW_BLOCK & !forward[l][c].first then
         needed := true;
       end;
@@ -801,9 +807,13 @@ ruleset l : lane_t do
   end;
 
   -- A match waits for its source word, which may be the predecessor's output.
+  -- A raw or RLE unit that is neither first nor last starts only after its
+  -- kept entropy state has been sent. The wait is on the start and holds
+  -- every output word, not only those on the kept state.
   rule "executor forms the output word"
     lane[l].busy & lane[l].kind != ABORT_UNIT & !lane[l].failed & !lane[l].doomed
     & lane[l].resolved & !lane[l].formed
+    & (lane[l].first | !keeps_state(l))
     & source_arrived(l)
   ==>
   var q : block_t;
@@ -827,6 +837,8 @@ ruleset l : lane_t do
   begin
     s := lane[l].block % WINDOW;
     assert !slot_pending(l, old_context(l), s) "output written over a word not yet forwarded";
+    assert history[l][s].kind != WORD_STATE | !keeps_state(l)
+      "output written over the kept entropy state";
     if sends_handoff(l) then
       for q : block_t do
         assert !(forward[l][own_context(l)].pending[q] & q % WINDOW = s & q != lane[l].block)
@@ -892,8 +904,12 @@ ruleset l : lane_t; c : context_t do
   begin
     r := ring_next(l);
     if forward[l][c].kind = RAW_BLOCK & !forward[l][c].first then
-      assert history[l][0].kind = WORD_STATE & history[l][0].index = tables_origin[forward[l][c].seq]
-        "entropy state read from a word that does not hold it";
+      for s : slot_t do
+        if s < STATE_WORDS then
+          assert history[l][s].kind = WORD_STATE & history[l][s].index = tables_origin[forward[l][c].seq]
+            "entropy state read from a word that does not hold it";
+        end;
+      end;
       source := history[l][0].index;
     elsif forward[l][c].kind = RAW_BLOCK then
       source := forward[l][c].seq;
@@ -912,10 +928,14 @@ ruleset l : lane_t; c : context_t do
         tables[r] := source;
       end;
       if lane[r].kind = RAW_BLOCK & !lane[r].last then
-        assert !old_forward_pending(r, 0) "entropy state written over a word not yet forwarded";
-        history[r][0].kind := WORD_STATE;
-        history[r][0].frame := lane[r].frame;
-        history[r][0].index := source;
+        for s : slot_t do
+          if s < STATE_WORDS then
+            assert !old_forward_pending(r, s) "entropy state written over a word not yet forwarded";
+            history[r][s].kind := WORD_STATE;
+            history[r][s].frame := lane[r].frame;
+            history[r][s].index := source;
+          end;
+        end;
       end;
     end;
     clean_history(l);

@@ -228,11 +228,11 @@ s/^       | forward\[l\]\[own_context(l)\].entropy_sent \& forward\[l\]\[own_con
 entropy state from the wrong block'
 expect_fail ring_state_over_forward ring_overlap.m \
   "$ring_frames
-s/^  return !old_forward_pending(r, 0);/  return true;/" \
+/^function accepts_state/,/^end;/s/^    if s < STATE_WORDS \& old_forward_pending(r, s) then/    if false then/" \
   'entropy state written over a word not yet forwarded'
 expect_fail ring_window_over_state ring_overlap.m \
   "$ring_long
-s/^  if keeps_state(r) \& s = 0 then/  if false then/" \
+s/^  if keeps_state(r) \& s < STATE_WORDS then/  if false then/" \
   'window word written over the kept entropy state'
 expect_fail ring_kill_after_offsets ring_overlap.m \
   's/^    lane\[l\].busy \& lane\[l\].kind != ABORT_UNIT \& !lane\[l\].failed \& !lane\[l\].doomed \& lane\[l\].decoded$/    lane[l].busy \& lane[l].kind != ABORT_UNIT \& !lane[l].failed \& lane[l].decoded/
