@@ -174,10 +174,13 @@ s/^  BLOCKS : 2; /  BLOCKS : 5; /
 s/^  FAULTS : true; /  FAULTS : false; /'
 ring_narrow="$ring_five
 s/^  WINDOW : 3; /  WINDOW : 2; /"
+ring_state="$ring_frames
+s/^  STATE_WORDS : 1; /  STATE_WORDS : 2; /"
 
 expect_pass ring_overlap ring_overlap.m ''
 expect_pass ring_overlap_long ring_overlap.m "$ring_long"
 expect_pass ring_overlap_frames ring_overlap.m "$ring_frames"
+expect_pass ring_overlap_state ring_overlap.m "$ring_state"
 
 # MUTANTS OF THE RING OVERLAP MODEL
 expect_fail ring_no_skip_list ring_overlap.m \
@@ -200,6 +203,10 @@ expect_fail ring_execute_during_old_forward ring_overlap.m \
   "$ring_frames
 s/^    \& slot_arrived(l) \& old_forward_done(l)$/    \& slot_arrived(l)/" \
   'output written over a word not yet forwarded'
+expect_fail ring_execute_over_state ring_overlap.m \
+  "$ring_state
+s/^    \& (lane\[l\].first | !keeps_state(l))$/    \& true/" \
+  'output written over the kept entropy state'
 expect_fail ring_offsets_before_resolve ring_overlap.m \
   's/^  return lane\[l\].resolved;/  return lane[l].first | lane[l].got_offsets;/' \
   'data decoded with stale repeat offsets'
