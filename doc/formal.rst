@@ -82,7 +82,7 @@ Ring overlap model
      - 1 word, at history word 0
      - up to 1,024 words from word 0
    * - kept entropy state of a raw or RLE unit
-     - history word 0
+     - history word 0, or words 0 and 1
      - history words 0 and up
 
 A window of three words on three lanes reaches back to the unit before the predecessor's predecessor, which ran in the receiving lane itself. A frame of four blocks or more puts a lane's next unit in place while the lane still forwards the window of its previous unit.
@@ -91,13 +91,13 @@ The model has these parts:
 
 - Phase 1 stores the compressed word, which waits until the lane's old forward has read that history word. Phase 2 reads it once the tables are known, which for inherited tables is when the entropy state has arrived, and then the output length is known.
 - The resolve pass runs once phase 2 is done and the predecessor's offsets and info beat has arrived (at once for a first unit), and sets the lane's final offsets register.
-- The executor forms its word once the records are resolved. A match waits for its source word, which is the predecessor's output. The word is written once the window word of its slot has arrived and the lane's old forward has ended.
+- The executor forms its word once the records are resolved. A match waits for its source word, which is the predecessor's output. A raw or RLE unit that is neither first nor last starts its executor only once it has sent its kept entropy state, as the lane does, so the wait holds every output word. The word is written once the window word of its slot has arrived and the lane's old forward has ended.
 - Each unit that sends a handoff has a forward record, which outlives the unit. A lane holds at most two, the old forward and the current one. The forward opens when the next lane holds the successor. It sends the entropy state, then the offsets and info beat, and the window words, and a state beat never waits behind a word. A word is ready when it is the unit's own output word and has been written, or an inherited word that has arrived once the unit's output length is known. A ready word goes out when the receiver can take it, in any order, which covers the plan's order of the oldest window words first. A word that the receiver cannot take yet is skipped and stays in the history ring.
 - The receiver can take a word unless it falls on its compressed block before phase 2 has read it, on the kept entropy state before that state is sent, or on a history word that the lane's old forward has not yet read. An abort, killed or corrupt unit takes and drops every beat.
 - The lane is released when the merge has taken its end, its ring input has ended, and its entropy state and offsets beat have been sent or replaced by a kill.
 - Faults are those of the handoff model, chosen at the start of a run. A corrupt block is found by phase 2 or the resolve pass, so before its offsets and info beat.
 
-``make model`` runs three configurations: ``ring_overlap`` with two frames of two blocks and at most one fault a run, ``ring_overlap_long`` with one frame of four blocks, and ``ring_overlap_frames`` with two frames of three blocks, in which the first unit of frame 1 enters a lane that still forwards for frame 0. The last two have no faults, which keeps the run short. A copy of ``ring_overlap_long`` with faults passed once, with 6,369,259 states in 103 s on four threads. Some alternatives are run on one frame of five blocks, with a window of three or two words.
+``make model`` runs four configurations: ``ring_overlap`` with two frames of two blocks and at most one fault a run, ``ring_overlap_long`` with one frame of four blocks, ``ring_overlap_frames`` with two frames of three blocks, in which the first unit of frame 1 enters a lane that still forwards for frame 0, and ``ring_overlap_state``, which is ``ring_overlap_frames`` with the kept entropy state in history words 0 and 1. The last three have no faults, which keeps the run short. A copy of ``ring_overlap_long`` with faults passed once, with 6,369,259 states in 103 s on four threads. Some alternatives are run on one frame of five blocks, with a window of three or two words.
 
 The checks are these:
 
@@ -149,7 +149,7 @@ Each term of the acceptance only grows while a unit is in the lane, so the sende
 Results
 -------
 
-Figures are from ``make model MODEL_THREADS=4`` on the tree that adds the ring overlap model to commit 1a64b18. Other jobs ran on the machine at the same time, so times vary by some seconds from run to run.
+Figures are from ``make model MODEL_THREADS=3`` on commit f2741ec. Other jobs ran on the machine at the same time, so times vary by some seconds from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -164,40 +164,46 @@ Figures are from ``make model MODEL_THREADS=4`` on the tree that adds the ring o
      - 799,421
      - 3,040,161
      - 239
-     - 23 s
+     - 44 s
      - no error
    * - handoff, long frame
      - 2,186,014
      - 8,625,748
      - 254
-     - 72 s
+     - 116 s
      - no error
    * - lane phases
      - 620,119
      - 8,786,464
      - 158
-     - 48 s
+     - 64 s
      - no error
    * - ring overlap
      - 1,392,267
      - 5,178,567
      - 517
-     - 17 s
+     - 25 s
      - no error
    * - ring overlap, one frame of four blocks
-     - 697,982
-     - 2,918,397
+     - 682,571
+     - 2,851,551
      - 553
-     - 12 s
+     - 19 s
      - no error
    * - ring overlap, two frames of three blocks
-     - 1,698,183
-     - 6,592,566
+     - 1,679,503
+     - 6,514,076
      - 582
-     - 24 s
+     - 36 s
+     - no error
+   * - ring overlap, two frames of three blocks, kept state in two words
+     - 1,585,239
+     - 6,155,518
+     - 582
+     - 34 s
      - no error
 
-The whole run, with the 34 alternatives below, took 14 min 27 s and gave 40 passed, 0 failed. The handoff and lane models gave the same state counts as on two threads.
+The whole run, with the 35 alternatives below, took 22 min 41 s and gave 42 passed, 0 failed. The handoff and lane models gave the same state counts as on two and four threads.
 
 Counterexamples and decisions
 -----------------------------
@@ -350,6 +356,10 @@ Each row is an edited copy of ``formal/ring_overlap.m`` that ``make model`` runs
      - the executor does not wait for the end of the old forward
      - the first block of frame 1 writes its output over frame 0's word 0, which the lane's old forward has not yet read
      - executor waits for the end of the old forward
+   * - ``ring_execute_over_state`` (two frames of three blocks, kept state in two words)
+     - the executor of a raw or RLE unit does not wait for its kept entropy state to be sent
+     - block 1 of frame 0, raw, writes its output over history word 1, which holds the state it keeps for block 2, before block 2 has been dispatched
+     - executor of a raw or RLE unit that is not last starts once the kept state is sent
    * - ``ring_offsets_before_resolve``
      - the offsets beat is sent as soon as the predecessor's offsets have arrived, before the unit's own resolve pass
      - the successor resolves its records with offsets that are not its predecessor's final ones
@@ -389,12 +399,14 @@ Each row is an edited copy of ``formal/ring_overlap.m`` that ``make model`` runs
 
 At the model's sizes the wait of the executor for the end of the old forward, and the acceptance term for words that the old forward has not read, matter only across frames. Within a frame both are implied by the output word's wait for the window word of its slot. The word that the old forward still holds in a history word must pass through that forward before the unit that replaces it in the window can write its output. The first unit of a frame has no such word to wait for, and neither does a raw or RLE last unit, which keeps no state and no compressed block in the history ring.
 
+With the kept state in history word 0 alone, the executor's wait for it is implied by the receiver's acceptance. The only output of a unit that is not first on word 0 replaces window word 0, which the receiver holds back until the state is sent. A copy of the model without the wait, on one frame of five blocks, passed with 3,811,268 states (three threads, 153 s). In ``ring_overlap_state`` the state also covers word 1, where block 1 writes its output with no window word to wait for.
+
 With every check in phase 2 or the resolve pass, the merge's discard after the first error flag again cannot be shown to matter: a copy of ``ring_overlap`` in which the merge keeps that data passed with 1,392,267 states (two threads, 29 s). The first version of the model, with checks after the offsets and the discard in place, passed as well (3,281,040 states). Either rule alone keeps the packet right, and ``ring_kill_after_offsets`` removes both.
 
 Plan rules defined by the model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The model was first written for a draft of the rate steps that had a side buffer at the sender and checks in the executor. Three of its counterexamples against that draft (``ring_release_before_state``, ``ring_state_over_forward`` and ``ring_kill_after_offsets``) are now rules of the plan. That version, with one side-buffer entry and a link that stopped when a word could neither be taken nor parked, passed in all three configurations (3,281,040, 1,287,269 and 2,593,448 states). The plan as it stands leaves the rules below open or fails without them, and we chose the simplest rule with which the model passes.
+The model was first written for a draft of the rate steps that had a side buffer at the sender and checks in the executor. Three of its counterexamples against that draft (``ring_release_before_state``, ``ring_state_over_forward`` and ``ring_kill_after_offsets``) are now rules of the plan. That version, with one side-buffer entry and a link that stopped when a word could neither be taken nor parked, passed in the first three configurations (3,281,040, 1,287,269 and 2,593,448 states). The plan as it stands leaves the rules below open or fails without them, and we chose the simplest rule with which the model passes.
 
 - An inherited word is forwarded only once the sender's output length is known, after its phase 2 or at once for a raw or RLE unit. With 8 KiB blocks every inherited word can be replaced, so none goes out before the sender's phase 2. As written, a word that the sender's output will replace goes out and lands outside the receiver's window (``ring_forward_before_length``).
 - The receiver's acceptance also holds back words on a kept entropy state until that state has been sent (``ring_window_over_state``). The plan's two counts do not cover it.
@@ -410,7 +422,7 @@ What the models leave out
 
 - Bytes. Data is labelled by position, piece or word, so byte packing, unaligned reads and the read-modify-write of a partial word are not modelled.
 - Beats. The entropy state is one message, the tail start beat is left out, and a window piece of the handoff model stands for many beats.
-- In the handoff and lane models, a raw or RLE unit's entropy state kept in its history ring. Of its effects, only window input held until the state is sent is modelled. The executor of such a unit that is not last waits for the same event, and that wait is not modelled. The ring overlap model keeps it in history word 0.
+- In the handoff and lane models, a raw or RLE unit's entropy state kept in its history ring. Of its effects, only window input held until the state is sent is modelled. The executor of such a unit that is not last waits for the same event, and that wait is not modelled. The ring overlap model keeps it in history word 0, or words 0 and 1, and models both waits.
 - Pass-through chunks, the merge's packing and held last beat, the checker, the status stage and the APB side.
 - Bank interleave. Each word of the lane model has its own bank, so every bank conflict is a conflict on one word.
 - The compressed literal section decoded in phase 4, the four literal streams, table contents, and the sequence decoder's direct path to the executor while the record queue is empty.
