@@ -276,7 +276,7 @@ out of time. The readings are not proofs, but most of them rest on an
 invariant that one unit or a small group of units holds, and we have
 proved these invariants (see Proofs of the readings). The last column of
 the tables gives the status of each survivor. The mutated arm of three of
-them (``zdec_lane.sv:907`` and ``zdec_fse_builder.sv:303`` of the lane, and
+them (``zdec_lane.sv:908`` and ``zdec_fse_builder.sv:303`` of the lane, and
 ``zdec_lane_port_buffer.sv:38`` of the top) was read from sign-off's mutated
 netlist.
 
@@ -296,7 +296,7 @@ which was changed only in the loop multiplier's tree.
        ``bank_wdata`` of lane 4's literal buffer takes when no client is
        granted the bank, inverted
      - The value reaches ``bank_wdata`` only when no client holds the bank,
-       and ``bank_ce`` is then 0 (lines 35 to 50). The macro model writes and
+       and ``bank_ce`` is then 0 (lines 32 to 50). The macro model writes and
        reads only with ``ce_in`` high, and ``bank_wdata`` drives nothing but
        the macro.
      - Proved by ``arbiter_bank_enable``, and ``ram_hold`` for the macro
@@ -327,7 +327,7 @@ which was changed only in the loop multiplier's tree.
    * - ``zdec_ring_sender.sv:241`` (control), ``snoop_data`` of lane 1
        loaded in every cycle
      - ``snoop_data`` is read only in the cycle after ``snoop_hit``
-       (``snoop_take``, lines 239 to 247 and 284 to 286). It then holds the
+       (``snoop_take``, lines 233 to 241 and 278 to 280). It then holds the
        executor's write data of the hit cycle in the design and in the mutant.
      - Proved by ``ring_sender_snoop``.
    * - ``zdec_lane_port_buffer.sv:38`` (control), ``in_ready`` of lane 0's
@@ -357,18 +357,18 @@ which was changed only in the loop multiplier's tree.
      - Proved by ``fse_weights_norm``.
    * - ``zdec_lit_decoder.sv:833``, bit 7 of ``a_next_base`` set during reset
      - Engine A samples ``next_out_base`` only at its start
-       (``zdec_huf_stream.sv:188`` to 210) and uses it only when
+       (``zdec_huf_stream.sv:206`` to 229) and uses it only when
        ``next_valid`` was set. Every start of engine A follows STREAM_SETUP
        of the same unit, which either writes ``a_next_base`` with ``a_next``
-       set (line 1134) or clears ``a_next`` (line 1111).
+       set (line 1160) or clears ``a_next`` (line 1137).
      - Proved by ``lit_decoder_next_base`` and ``huf_stream_next_base``.
-   * - ``zdec_lane.sv:907``, the match for ``UNIT_RAW`` stuck at 1 in the
+   * - ``zdec_lane.sv:908``, the match for ``UNIT_RAW`` stuck at 1 in the
        ring sender's ``size_known``
      - In the mutated netlist this gives ``size_known`` 1 for every kind but
        compressed, which raw and RLE units have anyway. ``size_known`` is read
-       only through ``go_early`` in TAIL_START (``zdec_ring_sender.sv:161``
-       and 467 to 471). Pass-through and abort units go from IDLE straight to
-       FINISHED (line 365), and the parser sends no other kinds
+       only through ``go_early`` in TAIL_START (``zdec_ring_sender.sv:156``
+       and 451 to 456). Pass-through and abort units go from IDLE straight to
+       FINISHED (line 349), and the parser sends no other kinds
        (``zdec_parser.sv:346``, 369 and 569 to 571).
      - Proved under assumptions 2 and 3 by ``ring_sender_tail_kind``. The
        proof does not need the parser's kinds.
@@ -376,7 +376,7 @@ which was changed only in the loop multiplier's tree.
        beat waits only for ``in_flight`` to reach 0
      - A read sets ``hist_req`` and adds one to ``in_flight`` at the same
        edge. ``in_flight`` falls only with the read's data, one cycle after
-       the grant that clears ``hist_req`` (lines 55 to 67). ``hist_req`` high
+       the grant that clears ``hist_req`` (lines 57 to 69). ``hist_req`` high
        therefore implies ``in_flight`` above 0, and ``in_flight == 0`` alone
        is the same condition.
      - Proved with the history arbiter by ``lane_output_in_flight``.
@@ -385,18 +385,18 @@ which was changed only in the loop multiplier's tree.
      - In the mutated netlist the S_IDLE arm (``symbol`` to 0 on ``start``)
        replaces the hold of ``symbol`` in the states that do not assign it.
        The sequences decoder raises a builder's ``start`` only with its
-       ``build_active`` bit clear (``zdec_seq_decoder.sv:349``). That bit is
+       ``build_active`` bit clear (``zdec_seq_decoder.sv:366``). That bit is
        set from the cycle after the start until the cycle after ``done`` or
-       the abort (line 427), so ``start`` comes only while the builder is in
+       the abort (line 444), so ``start`` comes only while the builder is in
        S_IDLE.
      - Proved with the sequences decoder by
        ``seq_decoder_build_start``.
    * - ``zdec_lit_decoder.sv:1309`` (control), ``finished`` not set in FINISH
-     - ``finished`` is used only in ``huf_state_ready`` (line 1338), as
+     - ``finished`` is used only in ``huf_state_ready`` (line 1364), as
        ``failed && finished``. A literals section that fails before its table
        is held then never shows the state as ready. The ring sender, waiting
        in HUFFMAN_WAIT, sends the kill without the empty Huffman head in front
-       of it (``zdec_ring_sender.sv:380`` to 385). The next lane takes the
+       of it (``zdec_ring_sender.sv:364`` to 369). The next lane takes the
        kill in place of the rest of the handoff either way, and its unit ends
        with an error in a frame that is already corrupt.
      - Caught outside sign-off by ``lit_decoder_error_state``, which proves
@@ -408,9 +408,9 @@ which was changed only in the loop multiplier's tree.
        ``unit_clear`` alone
      - The mutant can raise ``exec_start`` at the first reset edge, while
        ``unit_clear`` is still low, and ``unit_clear`` (set by that edge, line
-       438) clears it at the second. The executor is in reset in that cycle,
+       448) clears it at the second. The executor is in reset in that cycle,
        and the registers that its start loads without a reset
-       (``zdec_exec.sv:287`` to 293) are loaded again at the unit's own start
+       (``zdec_exec.sv:266`` to 268) are loaded again at the unit's own start
        before they are used. The reset lasts at least four cycles.
      - The executor's part is proved by ``exec_start_reset``, and the
        reset's length at the lane by ``reset_delay`` under assumption 1.
@@ -626,7 +626,7 @@ cover these assumptions:
 1. ``rst_n`` is held low for at least four ``clk`` cycles, with
    ``scan_mode`` low (*Interface of zdec*, Resets). ``reset_delay`` carries
    this to every copy of ``core_rst_n``, which drive the lanes' ``rst_n``
-   (``zdec.sv:329`` and on), and the lane registers it once more
+   (``zdec.sv:333`` and on), and the lane registers it once more
    (``zdec_lane.sv:62``).
 2. The ring sender's ``kind`` holds across every edge at which the sender is
    enabled or out of IDLE, unless ``clear`` or the reset is applied.
@@ -634,9 +634,9 @@ cover these assumptions:
    proves that it holds while the writer's ``enable`` is low. That the lane
    enables the writer only in UNIT_RECEIVE and the sender only in UNIT_WORK
    and UNIT_CLOSE, and clears both with ``unit_clear`` at the end of the
-   unit, is read from ``zdec_lane.sv:428`` to 458, 576 and 898.
+   unit, is read from ``zdec_lane.sv:438`` to 468, 589 to 590 and 947 to 948.
 3. With ``enable`` high, a ``kind`` of UNIT_ABORT or above comes with
-   ``unit_error`` high (``zdec_lane.sv:431``).
+   ``unit_error`` high (``zdec_lane.sv:441``).
 
 These parts of the readings are not proved:
 
@@ -647,10 +647,10 @@ These parts of the readings are not proved:
   lane or of the ring. ``receiver_kill`` proves only that the next lane
   takes the kill whether or not the empty Huffman head comes first.
 - ``zdec_lane.sv:474``. That ``unit_clear`` is set at the first reset edge
-  (line 438) and that the executor's clock runs in reset (line 569) are read
+  (line 448) and that the executor's clock runs in reset (line 583) are read
   from the lane. We did not try a proof of the whole lane, whose clock gates
   are library cells without a model here.
-- The mutated arms of ``zdec_lane.sv:907`` and ``zdec_fse_builder.sv:303``
+- The mutated arms of ``zdec_lane.sv:908`` and ``zdec_fse_builder.sv:303``
   as read from sign-off's netlist, and that ``bank_wdata`` drives nothing
   but its macro. ``ram_hold`` proves the behaviour of the macro model, not of
   the macro.
@@ -690,7 +690,7 @@ executor count their own clock edges. While one of them is busy the lane is
 in UNIT_WORK or UNIT_CLOSE with its gate open, and a clear or reset edge
 clocks the executor, so the lane sees every edge at which their outputs
 change and the facts also hold at its edges. This is read from
-``zdec_lane.sv:546`` to 569.
+``zdec_lane.sv:560`` to 583.
 
 The checker assumes the following of the cut units. Each is proved on its
 unit by the proof named, except where marked as read.

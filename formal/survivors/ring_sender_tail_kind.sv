@@ -26,7 +26,7 @@ module ring_sender_tail_kind
   // ASSUMPTIONS FROM THE LANE
   // kind is the block writer's descriptor, which the lane changes only in
   // UNIT_RECEIVE, before enable rises. unit_error includes every kind from
-  // UNIT_ABORT up (zdec_lane.sv:431).
+  // UNIT_ABORT up (zdec_lane.sv:441).
   always_comb begin
     if (init)
       assume (!rst_n);

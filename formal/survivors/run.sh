@@ -190,7 +190,7 @@ breaks ring_sender_snoop formal/survivors/ring_sender_snoop.sv \
   's/^    past_write_data <= exec_write_data;/    past_write_data <= snoop_data;/'
 
 # SURVIVORS OF THE LANE
-# zdec_lane.sv:907, size_known for kinds other than raw
+# zdec_lane.sv:908, size_known for kinds other than raw
 proof ring_sender_tail_kind 12 zdec_ring_sender "" \
   "rtl/zdec_pkg.sv rtl/zdec_ring_pkg.sv rtl/zdec_lane_port_buffer.sv rtl/zdec_ring_sender.sv formal/survivors/ring_sender_tail_kind.sv"
 breaks ring_sender_tail_kind formal/survivors/ring_sender_tail_kind.sv \
