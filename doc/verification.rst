@@ -236,7 +236,7 @@ the runs ``agree_top`` and ``agree_lane`` with the agreement check of
 ``exec_queue``, on the same RTL and the same draws. The lane's runs do not
 include ``exec_queue``, and its verdicts did not change.
 
-On commit 7d76d1b, in CI in a clean clone, the same mutants survive, at the lines given below: 26 of 30 caught in the lane (control 16 of 20) and 27 of 30 at the top (control 18 of 20).
+On commit 7d76d1b, in CI in a clean clone, the same mutants survive: 26 of 30 caught in the lane (control 16 of 20) and 27 of 30 at the top (control 18 of 20).
 
 .. list-table::
    :header-rows: 1
