@@ -266,9 +266,9 @@ The survivor that add1073 left at the top was ``zdec_exec.sv:226`` in lane
 5, the count of commands in flight that always includes front end stage B.
 It is the copy described under Checks of the bench, and ``exec_queue`` now
 catches it by comparing the lanes' cycles beyond the model. The lane keeps
-its eight survivors and the top its other six.
+its eight survivors and the top its other five. The constant input bit of the loop multiplier's tree (``zdec_xxh_csa.sv:13``), a survivor of earlier draws at the top, is no longer drawn, and ``xxh_loop_tree`` still proves its invariant.
 
-For thirteen of the fourteen survivors we read in the RTL why no input
+For twelve of the thirteen survivors we read in the RTL why no input
 that the interface allows can change an output, and the other one costs
 only cycles. Sign-off did not try the top's survivors for equivalence,
 because the design is too large, and its proofs of the lane's survivors ran
@@ -282,8 +282,7 @@ netlist.
 
 We also applied every survivor by hand to a copy of its RTL file and ran the
 twelve runs on it, and every run passed. Each copy changes every instance
-of the module, which is more than the mutant does, except the adder,
-which was changed only in the loop multiplier's tree.
+of the module, which is more than the mutant does.
 
 .. list-table:: Survivors at the top
    :header-rows: 1
@@ -315,15 +314,6 @@ which was changed only in the loop multiplier's tree.
        four cycles (*Interface of zdec*, Resets).
      - Proved under assumption 1 by ``port_buffer_reset`` and
        ``reset_delay``.
-   * - ``zdec_xxh_csa.sv:13``, bit 0 of a constant input of ``b & c``
-       inverted in level 2b of the loop multiplier's tree
-     - Inputs b and c of this adder are the sum and carry of the fourth group
-       of partial products (``zdec_xxh_csa8.sv:15``). PRIME64_1 has 22
-       digits, so that group holds digit 63 (``x << 63``), five zero rows and
-       the constant 12, all with bit 0 at 0, and every carry has bit 0 at 0.
-       Inverting either zero bit leaves ``b & c`` at 0.
-     - Proved from the first clock edge on by ``xxh_loop_tree``. Stage A has
-       no reset, so before that edge the design holds any value as well.
    * - ``zdec_ring_sender.sv:241`` (control), ``snoop_data`` of lane 1
        loaded in every cycle
      - ``snoop_data`` is read only in the cycle after ``snoop_hit``
