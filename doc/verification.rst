@@ -355,9 +355,12 @@ of the module, which is more than the mutant does.
    * - ``zdec_lane.sv:908``, the match for ``UNIT_RAW`` stuck at 1 in the
        ring sender's ``size_known``
      - In the mutated netlist this gives ``size_known`` 1 for every kind but
-       compressed, which raw and RLE units have anyway. ``size_known`` is read
-       only through ``go_early`` in TAIL_START (``zdec_ring_sender.sv:156``
-       and 451 to 456). Pass-through and abort units go from IDLE straight to
+       compressed, which raw and RLE units have anyway. In the ring sender
+       ``size_known`` is read only through ``go_early`` in TAIL_START
+       (``zdec_ring_sender.sv:156`` and 451 to 456). In the lane,
+       ``size_over`` and ``offsets_final`` read it only for a compressed
+       unit (``zdec_lane.sv:918`` to 919 and 929), whose value the mutant
+       does not change. Pass-through and abort units go from IDLE straight to
        FINISHED (line 349), and the parser sends no other kinds
        (``zdec_parser.sv:346``, 369 and 569 to 571).
      - Proved under assumptions 2 and 3 by ``ring_sender_tail_kind``. The
