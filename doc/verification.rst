@@ -359,7 +359,7 @@ of the module, which is more than the mutant does.
        ``size_known`` is read only through ``go_early`` in TAIL_START
        (``zdec_ring_sender.sv:156`` and 451 to 456). In the lane,
        ``size_over`` and ``offsets_final`` read it only for a compressed
-       unit (``zdec_lane.sv:918`` to 919 and 929), whose value the mutant
+       unit (``zdec_lane.sv:919`` to 920 and 929), whose value the mutant
        does not change. Pass-through and abort units go from IDLE straight to
        FINISHED (line 349), and the parser sends no other kinds
        (``zdec_parser.sv:346``, 369 and 569 to 571).
