@@ -39,6 +39,12 @@ equivalence_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--li
 # $(call equivalence_run,EQ_DIR)
 equivalence_run = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml
 
+# For a bad case: passes only where the checker finds a difference (exit 1).
+# Equivalent, and no answer (exit 2), both fail it.
+# $(call equivalence_run_unequal,EQ_DIR)
+equivalence_run_unequal = cd "$$(realpath $(1))" && status=0 && { $(EQUIV) --config job.yaml || status=$$?; } && \
+	if [ $$status -ne 1 ]; then echo "$(1): exit $$status, where a difference must be found" >&2; exit 1; fi
+
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) -f $(1) --top $(2) --seed $(3)
