@@ -17,7 +17,7 @@ LANE_SDC := constraints/zdec_lane_func.sdc constraints/zdec_lane_shift.sdc \
 	constraints/zdec_lane_memories.sdc constraints/zdec_derates.sdc
 TOP_SDC := constraints/zdec_func.sdc constraints/zdec_shift.sdc constraints/zdec_derates.sdc
 
-.PHONY: platform synth-lane synth-top synth-unit place-lane place-top check-floorplan eq-lane ci-flow \
+.PHONY: platform synth-lane synth-top synth-unit place-lane place-top check-floorplan eq-lane eq-lane-bad ci-flow \
 	floorplan-lane pdn-lane global-place-lane check-lane-stage views-lane \
 	floorplan-top pdn-top global-place-top test-no-256x128 test-floorplan \
 	cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top \
@@ -329,6 +329,18 @@ eq-lane: platform
 	$(call equivalence_job,zdec_lane,'clk',$(LANE_EQ))
 	$(call equivalence_run,$(LANE_EQ))
 
+# The same job on a copy of the placed netlist with one gate in the input of
+# a register turned into its complement, which must be found unequal.
+LANE_EQ_BAD := $(LANE)/eq_bad
+eq-lane-bad: eq-lane
+	rm -rf $(LANE_EQ_BAD)
+	mkdir -p $(LANE_EQ_BAD)/in
+	cp -r $(LANE_EQ)/in/reference.v $(LANE_EQ)/in/reference.v.boxes $(LANE_EQ)/in/stages $(LANE_EQ_BAD)/in/
+	cp $(LANE_EQ)/job.yaml $(LANE_EQ_BAD)/
+	scripts/break_netlist.py $(LANE_EQ)/in/netlist.v $(LANE_EQ_BAD)/in/netlist.v \
+		--register u_block_buffer.out_valid --lib-list $(PLATFORM)/cells_SS.list
+	$(call equivalence_run_unequal,$(LANE_EQ_BAD))
+
 # The routed lane against the RTL.
 eq-lane-final: route-lane
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eq-lane LANE_LAST_DEF=$(LANE)/9_final.def
@@ -366,8 +378,8 @@ test-handoff-manifest:
 # CI
 # The lane through global placement with its checks, then the floorplan
 # rules, and the tests of the SLVT, flat-timing, pin-table and manifest
-# scripts. The equivalence of the placed lane (eq-lane) gives no answer since
-# step C4 and stands in signoff/pending, so it is left out here.
+# scripts. The equivalence of the placed lane (eq-lane, and its bad case
+# eq-lane-bad) runs outside CI.
 ci-flow: test-no-256x128 test-slvt test-flat-timing test-pin-table test-handoff-manifest check-lane-stage
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan LANE_LAST_DEF=$(LANE)/4_global_place.def TOP_LAST_DEF=
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-floorplan
