@@ -40,7 +40,7 @@ CI_REST_JOBS := 1
 endif
 CI_LOG := build/ci
 CI_STEPS := bench-signoff-top bench-signoff-lane model test-model test-release rate-calibration rate-model-bad rate-steps-check rate-steps-check-bad chain-cases chain-test chain-test-bad seq-unit seq-unit-bad repair-ring-cases repair-ring-test repair-ring-test-bad repair-format-cases repair-format-test repair-format-test-bad reset-test reset-test-bad lit-unit-cases lit-unit lit-unit-bad huf-table-check huf-table-check-bad \
-	prove-survivors prove-survivors-bad ci-flow early-signoff-lane early-signoff-top
+	prove-survivors prove-survivors-bad ci-flow eq-lane eq-lane-bad early-signoff-lane early-signoff-top
 
 ci_flags_bench-signoff-top = JOBS=$(CI_TOP_JOBS)
 ci_flags_bench-signoff-lane = JOBS=$(CI_LANE_JOBS)
@@ -95,7 +95,9 @@ ci-step-huf-table-check-bad: ci-step-huf-table-check
 ci-step-prove-survivors: ci-step-huf-table-check-bad
 ci-step-prove-survivors-bad: ci-step-prove-survivors
 ci-step-ci-flow: ci-step-prove-survivors-bad
-ci-step-early-signoff-lane: ci-step-ci-flow
+ci-step-eq-lane: ci-step-ci-flow
+ci-step-eq-lane-bad: ci-step-eq-lane
+ci-step-early-signoff-lane: ci-step-eq-lane-bad
 ci-step-early-signoff-top: ci-step-bench-signoff-lane ci-step-ci-flow
 
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))

@@ -1131,3 +1131,8 @@ Literals decoder unit testbench
 
 ``make lit-unit`` runs ``tb/unit/lit_tb.sv`` on the 62 cases of ``tests/cases/unit_lit`` in both of its passes (see *Sitatunga-ZDEC design plan*, section Literals section decoder), ``make lit-unit-cases`` fails when the cases are stale, and ``make lit-unit-bad`` must see a changed literal fail. All three are in CI. The testbench also checks ``seq_early``. All 124 runs pass.
 
+
+Equivalence of the placed lane
+------------------------------
+
+``make eq-lane`` proves the last placed lane database equal to the RTL, with the registers free rather than paired by name, ``scan_en`` held at 0 and the scan outputs taken off both sides. ``make eq-lane-final`` runs the same job on the routed lane. ``make eq-lane-bad`` turns the gate in front of ``u_block_buffer.out_valid`` into its complement in a copy of the placed netlist, and passes only when the checker finds the copy unequal. ``eq-lane`` and ``eq-lane-bad`` run in CI on the lane after global placement. An answer other than equal fails ``eq-lane``, and one other than unequal fails ``eq-lane-bad``.

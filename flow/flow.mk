@@ -378,8 +378,8 @@ test-handoff-manifest:
 # CI
 # The lane through global placement with its checks, then the floorplan
 # rules, and the tests of the SLVT, flat-timing, pin-table and manifest
-# scripts. The equivalence of the placed lane (eq-lane, and its bad case
-# eq-lane-bad) runs outside CI.
+# scripts. CI then runs the equivalence of the placed lane (eq-lane) and
+# its bad case (eq-lane-bad) on that database.
 ci-flow: test-no-256x128 test-slvt test-flat-timing test-pin-table test-handoff-manifest check-lane-stage
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan LANE_LAST_DEF=$(LANE)/4_global_place.def TOP_LAST_DEF=
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-floorplan
