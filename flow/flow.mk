@@ -95,9 +95,13 @@ global-route-lane: cts-lane
 	$(call route_stage,$(LANE),7_global_route,$(LANE)/6_cts.odb,lane,global_route,$(LANE_SDC))
 	@cat $(LANE)/reports/7_global_route.txt
 
+# The lane's ECO stage takes out supply vias that land too close to the
+# memories' pins (flow/lane/eco.tcl), and the final stage starts from it.
 route-lane: global-route-lane
 	$(call route_stage,$(LANE),8_detail_route,$(LANE)/7_global_route.odb $(PNR_HOOKS),lane,detail_route,$(LANE_SDC))
-	$(call route_stage,$(LANE),9_final,$(LANE)/8_detail_route.odb,lane,finish,$(LANE_SDC))
+	$(STAGE) $(LANE)/8_eco $(LANE)/8_detail_route.odb flow/lane/setup.tcl $(COMMON) flow/lane/eco.tcl $(LANE_SDC) -- \
+		$(PNR) flow/lane/eco.tcl
+	$(call route_stage,$(LANE),9_final,$(LANE)/8_eco.odb,lane,finish,$(LANE_SDC),ROUTED_STAGE=8_eco)
 	@cat $(LANE)/reports/9_final.txt
 
 # Abstract and timing views of the routed lane, for the top. Each corner is

@@ -1,7 +1,11 @@
 source $::env(SETTINGS)
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/8_detail_route.odb $func_sdc
+set routed_stage 8_detail_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+    set routed_stage $::env(ROUTED_STAGE)
+}
+load_stage $build/$routed_stage.odb $func_sdc
 
 # FILL
 filler_placement $fill_cells
