@@ -197,7 +197,12 @@ Power grid and IR drop
      - M8 1.6 um, a pair every 5.229 um, M9 1.6 um, a pair every 5.2 um
      - 2.0% (14 mV at 0.7 V)
 
-The lane's M5 straps cross the memories and join their M4 supply bars. At
+The lane's M5 straps cross the memories and join their M4 supply bars. The
+straps keep their pitch from the core's west edge, so a strap can run along
+a memory's pin face, and its vias then land within 40 nm of the wires on the
+pins. The lane's ECO stage on the routed database takes out every M4 to M5
+supply via within 0.1 um inside a pin face (``flow/lane/eco.tcl``). The bar
+keeps its vias to the straps further in. At
 the top, the M8 straps reach each lane's M5 pins through stacked vias. The
 vias from M5 up to M8 take a cut pitch of 0.078 um and those from M8 to M9
 one of 0.114 um, which the kit's spacing rules for V6 and V8 accept. The
