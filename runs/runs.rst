@@ -388,6 +388,24 @@ and macros over the core, with the lanes counted as macros at the top.
      - 0 (91 over the adjusted capacity)
      - 0
      - 79.9%
+   * - 31
+     - lane
+     - bc367bd (ECO stage of 0b95e32 added)
+     - GDS and views
+     - +20.6 / 0
+     - +5.6
+     - 0 (10 over the adjusted capacity)
+     - 0
+     - 54.0%
+   * - 32
+     - top
+     - bc367bd
+     - GDS and views
+     - +70.1 / 0
+     - +21.6
+     - 0 (166 over the adjusted capacity)
+     - 0
+     - 79.9%
 
 Sign-off runs
 -------------
@@ -581,3 +599,27 @@ counts judged markers in the windows drawn.
      - whole
      - SIGNOFF OPEN, 27 passed, goals open
      - ``signoff/repairs_7d76d1b.txt``
+   * - offsets, lane (before the ECO)
+     - lane, run 31
+     - 350846b (clone, ``make signoff RECORD=1``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/offset_0b95e32.txt``
+   * - offsets, top
+     - top, run 32
+     - 350846b with the bump points of da8bfee (same clone)
+     - whole
+     - drc failed (M4.S.2 inside four lanes), goals open, 27 passed
+     - ``signoff/offset_0b95e32.txt``
+   * - offsets, lane
+     - lane, run 31 with its ECO stage
+     - 0b95e32 (clone, ``signoff run --record``)
+     - whole
+     - SIGNOFF PASS, 28 passed
+     - ``signoff/offset_0b95e32.txt``
+   * - offsets, top with the ECO lane
+     - top, run 32
+     - 0b95e32 (same clone)
+     - drc, lvs, levels
+     - drc (670 windows) and lvs passed, levels passed
+     - ``signoff/offset_0b95e32.txt``
